@@ -1,0 +1,82 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and reviewed again once the
+first cases of the second round had been worked through. Each row gives the failing case, its severity, the
+change made to the design or the reason for none, and the test or run that covers it. Run names are the
+testbench's plusargs (for example ``test=workload``). The outcome of each covering run is recorded in the
+run table under runs/.
+
+First review
+------------
+
+===== ======== ================================================ ============================================= ==============================
+Row   Severity Failing case                                     Change                                        Covered by
+===== ======== ================================================ ============================================= ==============================
+R1    serious  At D_r = 0 the next sign of lane 3 is not yet    The next sign comes from the input register   @R1
+               stored, and at a servo gap it is packet data. A  and is 0 when that beat is not an LLR beat.
+               negative correction from offset 0 would read     D_r is clamped to 0 to 1012 bits and every
+               data 1021 bits old, and tracking never recovers. clamp counted. The least zone offset is at
+                                                                least LAGS/2.
+R2    serious  Latency counted from register to register was 8, Latency is defined at the pins, and the       @R2
+               but 9 at the pins, and two reserved stages made  response multiplexer sits in the output
+               11 against the limit of 10.                      register's D input, so L = 8 at the pins.
+R3    serious  Tables and banks hold random data at power-up,   A 256-cycle initialization writes banks to    @R3
+               and a first calibration writes log2(1) - log2(1) zero and tables to the identity map. Bins
+               = 0 everywhere, so every LLR word becomes 0.     under the minimum count keep their entry.
+R4    serious  A push dropped on a full history shifts every    Samples carry a 12-bit number (word count /   @R4
+               later sample against its return. A 12-bit beat   8). The head is read without a pop, behind
+               number sampled every 8 beats has 512 values and  heads are discarded and ahead heads kept as
+               cannot tell ahead from behind.                   a miss.
+R5    minor    With a decoder latency that is a multiple of 8,  The pop takes the port and the push waits in  @R5
+               push and pop meet on the single-port history     a one-entry register.
+               every 8 cycles.
+R6    serious  ``rst_n`` alone in mid-traffic restarts both     Sampling and return counting stay disarmed    @R6
+               counters while the decoder still returns old     after every reset until firmware arms them.
+               words, so every sample meets a bit about 10,000
+               words away.
+R7    serious  A synthesizer write unlocks the loop under       A synthesizer write and a synchronized loss   @R7
+               traffic, and loss of lock leaves the block       of lock assert the internal reset, released
+               clocked by an unlocked loop without a reset.     after 32 cycles of lock.
+R8    minor    Agree saturates while disagree keeps counting,   Both counts of a bin are halved when either   @R8
+               so the log ratio drifts toward 0.                would overflow.
+R9    minor    Scan shift toggles the synthesizer's write       The write enable is blocked while             @R9
+               enable and leaves its pins random when           ``scan_mode`` is high.
+               ``scan_mode`` falls.
+R10   serious  The south band could not hold the keep-out, six  Four lane columns of three tables, two bank   floorplan run, runs/
+               banks and the history column, and table columns  pairs on the south edge and the third in the
+               of four with channels did not fit above the      calibration region.
+               banks.
+R11   serious  One feed point per 40 um bump at 2.08 W/mm2      Flip-chip bumps on the block's M9, fed along  signoff ir (not yet run)
+               gave about 2.4% drop against 2%.                 the strap under each 16 um pad.
+R12   serious  The synthesizer's LEF obstructed M8 and M9       VDDA and VSSA are M9 pin shapes, with the     signoff routing and lvs (not
+               where its own supply straps run.                 obstruction cut around them.                  yet run), views QA script
+R13   minor    A delay line of cells tracks the tree at SS but  The ``chan_clk`` branch uses the tree's       clock-pin match script (not
+               not its wire delay at FF.                        buffer type and a routed length like the      yet written)
+                                                                mean path, trimmed one corner at a time.
+===== ======== ================================================ ============================================= ==============================
+
+Second review
+-------------
+
+===== ======== ================================================ ============================================= ==============================
+Row   Severity Failing case                                     Change                                        Covered by
+===== ======== ================================================ ============================================= ==============================
+C1    serious  Buffers indexed by LLR beat stop at a servo gap, The buffers advance in every cycle, non-LLR    @C1
+               so with every D_r at 32 bits the last 8 words of beats are stored as erasures, and validity
+               a read leave after the gap, or never. After      and response slots follow reader 1 through
+               reset, stale buffer words leave marked valid.    a flag store written in every cycle.
+C2    serious  Arming once the decoder holds no word from       Arming is refused while the block holds an    @C2
+               before the reset still pairs later returns with  LLR word, clears both counts and the history
+               the wrong samples when newer words are held.     together, and firmware arms only with the
+                                                                decoder empty.
+C3    serious  After a synthesizer write, 32 cycles of the old  The internal reset is held 128 cycles after   @C3
+               lock flag end the reset before the synthesizer   the write, longer than the synthesizer's
+               has compared the new frequency.                  longest time to drop lock, before counting.
+C4    serious  Random flop state at power-up can write the      The write enable is also gated by a flag      @C4
+               synthesizer controls, which only ``scan_mode``   that ``rst_n`` clears asynchronously and the
+               blocks, and stop the clock for good.             end of initialization sets.
+C5    serious  With the synthesizer at the die corner, its      The synthesizer sits at (5, 5) um inside a    floorplan check script
+               keep-out on the west and south lies outside the  reserved 55 x 55 um corner.
+               block, where the block cannot hold it.
+===== ======== ================================================ ============================================= ==============================
