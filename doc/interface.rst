@@ -120,7 +120,8 @@ Address     Name                 Access Reset        Fields
 0x0029      ``CALIB_SCALE``      RW     16           [7:0] table scale
 0x002A      ``WEIGHT_SCALE``     RW     16           [7:0] weight scale
 0x0030      ``PROTOCOL_ERRORS``  RO     0            beats with both flags and reserved opcodes
-0x0031      ``CLAMPS``           RO     0            delay clamps, all readers
+0x0031      ``CLAMPS``           RO     0            delay clamps, all readers (reader 1 clamps
+                                                     when its zone offset passes 1012)
 0x0032      ``HISTORY_DROPS``    RO     0            samples dropped on a full history or push register
 0x0033      ``RETURN_MISSES``    RO     0            eighth returns with no matching sample
 0x0034      ``HISTORY_DISCARDS`` RO     0            samples discarded as behind their return
@@ -143,7 +144,9 @@ Writing ``CONTROL`` with bit 0 set arms sampling and return counting, but only w
 word between its input and output pins. Otherwise the arm is refused and counted in ``ARM_REFUSED``, and
 ``STATUS[1]`` stays 0. Arming clears the word count, the return count and the history together. Firmware
 arms only when the decoder holds no LLR word at all, from before or after a reset, because the block cannot
-see the decoder's contents. Writing bit 0 as 0 disarms. The other ``CONTROL`` bits are written as given.
+see the decoder's contents. Writing bit 0 as 0 disarms, and writing 1 while armed changes nothing. The other ``CONTROL`` bits are
+written as given. The count of words in flight is registered, so an arm is refused until 8 + q cycles after
+the last LLR beat.
 
 Meeting requests
 ----------------

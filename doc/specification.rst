@@ -85,10 +85,14 @@ Tracking
 LAGS/2 - 1. Over a window of 256 LLR words (1024 bits) it counts, for each lag, the bits i for which the
 outer reader's sign at bit i + l equals reader 1's sign at bit i. Only LLR words are counted. At the end of
 a window it finds the lag with the largest count (the one of least |l| on a tie, then the lower l), reports
-it in ``PEAK_0`` and ``PEAK_2``, and restarts. Words that arrive during the peak search are not counted. If
-tracking is enabled and the peak count reaches ``TRACK_THRESHOLD``, the outer reader's delay changes by
--l. The change waits for a cycle in which the word leaving the funnel is not an LLR word, and is applied
-there.
+it in ``PEAK_0`` and ``PEAK_2``, and restarts. The search scans the counters in LAGS cycles and reports in
+one more, and words that arrive meanwhile are not counted. If tracking is enabled and the peak count
+reaches ``TRACK_THRESHOLD``, the outer reader's delay changes by -l. The change waits for a cycle in which
+the word leaving the funnel is not an LLR word, and is applied there.
+
+After a correction the correlator counts nothing until a non-LLR word has passed, then refills its sign
+history for LAGS cycles and starts a new window, so that no window mixes signs from before and after the
+change. A zone offset write restarts the window in the same way. While no gap comes, tracking pauses.
 
 History and histograms
 ----------------------
@@ -116,9 +120,17 @@ count in the same write, and ``HALVINGS`` counts it. A bank word holds two bins 
 {context, bin[5:1]}: bits [15:0] agree and [31:16] disagree of the even bin, [47:32] agree and [63:48]
 disagree of the odd bin.
 
-The history holds 2048 samples, so the decoder's latency may reach 16,384 LLR words. Pops take the single
-port first, and a push waits in a one-entry register. A push into a full history, or into a full push
-register, is dropped and counted in ``HISTORY_DROPS``.
+The history holds 2048 samples and the push register one more, so the decoder's latency may reach 16,384
+LLR words without a drop. Head reads take the single port first, unless the push has already waited one
+cycle, and a pop only moves the pointer. A sample that finds the history full waits in the push register,
+and a sample that arrives while the register is still full is dropped and counted in ``HISTORY_DROPS``.
+
+A search reads one head a cycle, starting in the cycle after the eighth beat is registered, so it can
+discard up to five behind heads before the next eighth beat can arrive. Arming clears the pointers, the
+push register, a running search and both counts. A decision beat in the arming cycle is not counted.
+Disarming stops counting and lets a running push or search finish. A lost decision beat is not detected:
+every later return is then paired with the sample of the word after its own, until firmware re-arms.
+Extra decision beats show as misses and then discards once they outrun the decoder's latency.
 
 Calibration
 -----------
@@ -131,7 +143,10 @@ of both bins halved, and for each bin whose agree + disagree reaches ``CALIB_MIN
     v = sat127((CALIB_SCALE x (L(agree + 1) - L(disagree + 1))) >>> 4), negated when bin bit 5 is set
 
 into the entry (context, bin) of all four lane tables of the reader, one byte by mask. Other entries keep
-their value. L(x) is a log2 in sixteenths: 16 e + f, where e is the position of the leading one of x and f
+their value. sat127 clamps to -127 to 127, so the negation cannot overflow. The engine takes 7 cycles a word,
+about 1,815 cycles for an update. ``engine_enable`` is sampled at the swap, automatic weights at the end of
+the update, and the scale and minimum count are read as the update runs. A firmware table write reaches
+the tables one cycle after its request and stalls the engine for that cycle. L(x) is a log2 in sixteenths: 16 e + f, where e is the position of the leading one of x and f
 the next four bits below it (zeros past bit 0). The tables' read ports are busy in every LLR beat, so the
 engine never reads a table.
 
@@ -152,8 +167,15 @@ The synthesizer runs from power-up and is not reset by ``rst_n``. Its control pi
 ``SYNTH_CONTROL``, reset asynchronously by ``rst_n`` alone, kept out of scan, and written only after
 initialization and never with ``scan_mode`` high. The reset rules are given in the Interface document.
 Registers that need a reset value take the internal reset synchronously, so that they can be scanned. The
-exceptions, reset asynchronously, are ``SYNTH_CONTROL``, its write permission flag, the reset synchronizer
-and the output flags ``llr_valid`` and ``llr_resp``.
+exceptions, reset asynchronously, are ``SYNTH_CONTROL``, its write permission flag, the internal reset
+flop, the reset synchronizer and the output flags ``llr_valid`` and ``llr_resp``. The ``SYNTH_CONTROL``
+flops and the permission flag are cleared by the ``rst_n`` pin itself rather than through the
+synchronizer, because a synchronizer that powers up low gives no edge to reset them from.
+
+A ``SYNTH_CONTROL`` write is taken at edge 1 of its beat, where the internal reset is asserted, and the
+synthesizer pins change at edge 2. The write permission is also cleared by a taken write and while
+``scan_mode`` is high, so a second write needs a new initialization. The initialization flags are set during
+reset, so the units rewrite address 0 of the banks and tables while reset lasts.
 
 Synthesizer
 -----------

@@ -1,0 +1,247 @@
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "views"}]
+set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "models/freq_synth.sv"}]
+set stub [expr {[info exists ::env(STUB)] ? $::env(STUB) : "rtl/freq_synth.sv"}]
+set faults 0
+
+proc fail {text} {
+  puts "FAIL $text"
+  incr ::faults
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc same_pins {view pins expected} {
+  foreach name [lsort [dict keys $expected]] {
+    if {![dict exists $pins $name]} {
+      fail "$view lacks $name"
+    } elseif {[dict get $pins $name] ne [dict get $expected $name]} {
+      fail "$view has $name as [dict get $pins $name], the LEF as [dict get $expected $name]"
+    }
+  }
+  foreach name [lsort [dict keys $pins]] {
+    if {![dict exists $expected $name]} {
+      fail "only $view has $name"
+    }
+  }
+}
+
+proc verilog_pins {path} {
+  set text [regsub -all {//[^\n]*} [read_text $path] ""]
+  if {![regexp {module\s+freq_synth\s*\(([^;]*)\);} $text -> header]} {
+    fail "$path has no module freq_synth"
+    return {}
+  }
+  set pins {}
+  foreach declaration [split $header ","] {
+    if {![regexp {(input|output|inout)\s+(?:logic\s+|wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)} $declaration -> way high low name]} {
+      fail "$path: unparsed port declaration '[string trim $declaration]'"
+      continue
+    }
+    if {$high eq ""} {
+      dict set pins $name $way
+    } else {
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+        dict set pins "$name\[$bit\]" $way
+      }
+    }
+  }
+  return $pins
+}
+
+# files and tools
+if {![info exists ::env(FLOW_HOME)]} {
+  puts "FAIL FLOW_HOME is not set"
+  exit 1
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach path [list $platform/lef/asap7_tech_1x_201209.lef $platform/openRoad/make_tracks.tcl $views/freq_synth.lef \
+                $views/freq_synth_ss.lib $views/freq_synth_tt.lib $views/freq_synth_ff.lib $model $stub] {
+  if {![file readable $path]} {
+    puts "FAIL missing $path"
+    exit 1
+  }
+}
+
+# abstract
+if {[catch {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $views/freq_synth.lef
+} message]} {
+  puts "FAIL the LEF does not read: $message"
+  exit 1
+}
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+set grid [$tech getManufacturingGrid]
+set master [[ord::get_db] findMaster freq_synth]
+if {$master eq "NULL"} {
+  puts "FAIL $views/freq_synth.lef has no MACRO freq_synth"
+  exit 1
+}
+set width [$master getWidth]
+set height [$master getHeight]
+if {$width != 45 * $units || $height != 45 * $units} {
+  fail "size [expr {$width / double($units)}] x [expr {$height / double($units)}] um, not 45 x 45"
+}
+if {[$master getType] ne "BLOCK"} {
+  fail "class [$master getType], not BLOCK"
+}
+if {[$master getSite] ne "NULL"} {
+  fail "the macro names a site"
+}
+
+# m4 tracks as the flow makes them
+if {![regexp -line {^make_tracks M4 .*-y_offset\s+(\S+)\s+-y_pitch\s+(\S+)} [read_text $platform/openRoad/make_tracks.tcl] -> offset pitch]} {
+  puts "FAIL no M4 line in $platform/openRoad/make_tracks.tcl"
+  exit 1
+}
+set track_offset [expr {round($offset * $units)}]
+set track_pitch [expr {round($pitch * $units)}]
+set m4_width [[$tech findLayer M4] getWidth]
+
+set lef_pins {}
+set supply_boxes {}
+foreach term [$master getMTerms] {
+  set name [$term getName]
+  set boxes [concat {*}[lmap pin [$term getMPins] { $pin getGeometry }]]
+  if {[llength $boxes] == 0} {
+    fail "pin $name has no shape"
+  }
+  foreach box $boxes {
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$value % $grid} {
+        fail "pin $name is off the manufacturing grid"
+      }
+    }
+  }
+  switch [$term getSigType] {
+    POWER -
+    GROUND {
+      set expected [dict get {VDDA POWER VSSA GROUND} $name]
+      if {$expected ne [$term getSigType]} {
+        fail "$name is USE [$term getSigType], not $expected"
+      }
+      foreach box $boxes {
+        if {[[$box getTechLayer] getName] ne "M9" || [$box yMin] != 0 || [$box yMax] != $height} {
+          fail "$name has a shape that is not an M9 stripe over the full height"
+        }
+        lappend supply_boxes $box
+      }
+    }
+    default {
+      dict set lef_pins $name [string tolower [$term getIoType]]
+      foreach box $boxes {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          fail "$name is on [[$box getTechLayer] getName], not M4"
+        } elseif {[$box yMax] - [$box yMin] != $m4_width} {
+          fail "$name is [expr {([$box yMax] - [$box yMin]) / double($units)}] um wide, not the M4 minimum"
+        } elseif {($centre - $track_offset) % $track_pitch} {
+          fail "$name at y [expr {$centre / double($units)}] is off the M4 tracks"
+        }
+        if {[$box xMax] != $width} {
+          fail "$name does not reach the east edge"
+        }
+        if {[$box yMin] < 2 * $units || [$box yMax] > 20 * $units} {
+          fail "$name lies outside y 2 to 20 um"
+        }
+      }
+    }
+  }
+}
+foreach supply {VDDA VSSA} {
+  if {[$master findMTerm $supply] eq "NULL"} {
+    fail "no supply pin $supply"
+  }
+}
+
+# obstructions
+set covered {}
+foreach box [$master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  if {$layer eq "M9"} {
+    foreach pin $supply_boxes {
+      if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax] && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+        fail "the M9 obstruction touches a supply pin at x [expr {[$pin xMin] / double($units)}]"
+      }
+    }
+  } elseif {[$box xMin] == 0 && [$box yMin] == 0 && [$box xMax] == $width && [$box yMax] == $height} {
+    lappend covered $layer
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+  if {$layer ni $covered} {
+    fail "$layer is not obstructed over the whole macro"
+  }
+}
+set free [expr {$width * $height}]
+foreach box [$master getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M9"} {
+    set free [expr {$free - ([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+  }
+}
+foreach pin $supply_boxes {
+  set free [expr {$free - ([$pin xMax] - [$pin xMin]) * ([$pin yMax] - [$pin yMin])}]
+}
+if {$free < 0 || $free > [llength $supply_boxes] * 2 * $units * $height} {
+  fail "M9 left open beside the supply pins is [expr {$free / double($units * $units)}] um2, more than 1 um on each side"
+}
+
+# timing views, units and conditions as in the kit's own corners
+foreach corner {SS TT FF} {
+  set path $views/freq_synth_[string tolower $corner].lib
+  set text [read_text $path]
+  set kit [read_text [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib] 0]]
+  foreach pattern {{time_unit : "([^"]+)"} {voltage_unit : "([^"]+)"} {capacitive_load_unit \(([^)]+)\)} {nom_voltage : ([\d.]+)}
+                   {nom_temperature : ([-\d.]+)} {nom_process : ([\d.]+)}} {
+    set kit_value ""
+    set value ""
+    regexp $pattern $kit -> kit_value
+    regexp $pattern $text -> value
+    if {$kit_value eq "" || $value ne $kit_value} {
+      fail "$path: [lindex [split $pattern] 0] is '$value', the kit's $corner '$kit_value'"
+    }
+  }
+  if {[catch { read_liberty $path } message]} {
+    fail "$path does not read: $message"
+    continue
+  }
+  set library [lindex [regexp -inline {library\s*\(\s*(\w+)\s*\)} $text] 1]
+  set cell [get_lib_cells -quiet $library/freq_synth]
+  if {$cell eq ""} {
+    fail "$path has no cell freq_synth"
+    continue
+  }
+  if {[get_property $cell area] != 2025} {
+    fail "$path: area [get_property $cell area], not 2025"
+  }
+  if {![get_property $cell dont_use]} {
+    fail "$path: freq_synth is not dont_use"
+  }
+  set names [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]
+  set pins {}
+  foreach pin [get_lib_pins -of_objects $cell] {
+    set name [get_name $pin]
+    if {[lsearch -glob $names "$name\\\[*"] < 0} {
+      dict set pins $name [get_property $pin direction]
+    }
+  }
+  same_pins [file tail $path] $pins $lef_pins
+}
+
+# simulation model and synthesis stub
+same_pins $model [verilog_pins $model] $lef_pins
+same_pins $stub [verilog_pins $stub] $lef_pins
+
+puts "[dict size $lef_pins] signal pins, [llength $supply_boxes] supply stripes, $faults faults"
+if {$faults} {
+  puts "VIEWS FAIL"
+  exit 1
+}
+puts "VIEWS PASS"
+exit 0

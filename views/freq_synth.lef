@@ -1,0 +1,151 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO freq_synth
+  CLASS BLOCK ;
+  FOREIGN freq_synth 0 0 ;
+  ORIGIN 0 0 ;
+  SIZE 45.000 BY 45.000 ;
+  SYMMETRY X Y ;
+  PIN ref_clk
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 2.016 45.000 2.040 ;
+    END
+  END ref_clk
+  PIN cp_trim[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 3.456 45.000 3.480 ;
+    END
+  END cp_trim[0]
+  PIN cp_trim[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 4.896 45.000 4.920 ;
+    END
+  END cp_trim[1]
+  PIN cp_trim[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 6.336 45.000 6.360 ;
+    END
+  END cp_trim[2]
+  PIN fb_div[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 7.776 45.000 7.800 ;
+    END
+  END fb_div[0]
+  PIN fb_div[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 9.216 45.000 9.240 ;
+    END
+  END fb_div[1]
+  PIN fb_div[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 10.656 45.000 10.680 ;
+    END
+  END fb_div[2]
+  PIN fb_div[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 12.096 45.000 12.120 ;
+    END
+  END fb_div[3]
+  PIN fb_div[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 13.536 45.000 13.560 ;
+    END
+  END fb_div[4]
+  PIN fb_div[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 14.976 45.000 15.000 ;
+    END
+  END fb_div[5]
+  PIN lock
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 16.416 45.000 16.440 ;
+    END
+  END lock
+  PIN clk_out
+    DIRECTION OUTPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M4 ;
+        RECT 44.800 19.296 45.000 19.320 ;
+    END
+  END clk_out
+  PIN VDDA
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT 6.436 0.000 8.036 45.000 ;
+        RECT 14.436 0.000 16.036 45.000 ;
+    END
+  END VDDA
+  PIN VSSA
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT 28.916 0.000 30.516 45.000 ;
+        RECT 36.916 0.000 38.516 45.000 ;
+    END
+  END VSSA
+  OBS
+    LAYER M1 ;
+      RECT 0.000 0.000 45.000 45.000 ;
+    LAYER M2 ;
+      RECT 0.000 0.000 45.000 45.000 ;
+    LAYER M3 ;
+      RECT 0.000 0.000 45.000 45.000 ;
+    LAYER M4 ;
+      RECT 0.000 0.000 45.000 45.000 ;
+    LAYER M5 ;
+      RECT 0.000 0.000 45.000 45.000 ;
+    LAYER M6 ;
+      RECT 0.000 0.000 45.000 45.000 ;
+    LAYER M7 ;
+      RECT 0.000 0.000 45.000 45.000 ;
+    LAYER M8 ;
+      RECT 0.000 0.000 45.000 45.000 ;
+    LAYER M9 ;
+      RECT 0.000 0.000 5.436 45.000 ;
+      RECT 9.036 0.000 13.436 45.000 ;
+      RECT 17.036 0.000 27.916 45.000 ;
+      RECT 31.516 0.000 35.916 45.000 ;
+      RECT 39.516 0.000 45.000 45.000 ;
+  END
+END freq_synth
+
+END LIBRARY
