@@ -24,24 +24,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ref_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "ref_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tb_mrc",
-    "files": ["tb/mrc_model.sv", "tb/tb_mrc.sv"],
+    "files": [
+      "tb/mrc_model.sv",
+      "tb/tb_mrc.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=config",
+      "+test=align",
+      "+test=track",
+      "+test=history",
+      "+test=calib",
+      "+test=saturate",
+      "+test=synth",
+      "+test=scan",
+      "+test=align +seed=2",
+      "+test=calib +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/mrc_model.sv",
-  "macros": ["freq_synth", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_2048x39"],
+  "macros": [
+    "freq_synth",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_bits_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

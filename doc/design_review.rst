@@ -13,34 +13,34 @@ First review
 ===== ======== ================================================ ============================================= ==============================
 Row   Severity Failing case                                     Change                                        Covered by
 ===== ======== ================================================ ============================================= ==============================
-R1    serious  At D_r = 0 the next sign of lane 3 is not yet    The next sign comes from the input register   @R1
+R1    serious  At D_r = 0 the next sign of lane 3 is not yet    The next sign comes from the input register   test=align, test=track
                stored, and at a servo gap it is packet data. A  and is 0 when that beat is not an LLR beat.
                negative correction from offset 0 would read     D_r is clamped to 0 to 1012 bits and every
                data 1021 bits old, and tracking never recovers. clamp counted. The least zone offset is at
                                                                 least LAGS/2.
-R2    serious  Latency counted from register to register was 8, Latency is defined at the pins, and the       @R2
+R2    serious  Latency counted from register to register was 8, Latency is defined at the pins, and the       every run (FIGURE latency_cycles)
                but 9 at the pins, and two reserved stages made  response multiplexer sits in the output
                11 against the limit of 10.                      register's D input, so L = 8 at the pins.
-R3    serious  Tables and banks hold random data at power-up,   A 256-cycle initialization writes banks to    @R3
+R3    serious  Tables and banks hold random data at power-up,   A 256-cycle initialization writes banks to    test=reset, test=calib
                and a first calibration writes log2(1) - log2(1) zero and tables to the identity map. Bins
                = 0 everywhere, so every LLR word becomes 0.     under the minimum count keep their entry.
-R4    serious  A push dropped on a full history shifts every    Samples carry a 12-bit number (word count /   @R4
+R4    serious  A push dropped on a full history shifts every    Samples carry a 12-bit number (word count /   test=history
                later sample against its return. A 12-bit beat   8). The head is read without a pop, behind
                number sampled every 8 beats has 512 values and  heads are discarded and ahead heads kept as
                cannot tell ahead from behind.                   a miss.
-R5    minor    With a decoder latency that is a multiple of 8,  The pop takes the port and the push waits in  @R5
+R5    minor    With a decoder latency that is a multiple of 8,  The pop takes the port and the push waits in  test=history
                push and pop meet on the single-port history     a one-entry register.
                every 8 cycles.
-R6    serious  ``rst_n`` alone in mid-traffic restarts both     Sampling and return counting stay disarmed    @R6
+R6    serious  ``rst_n`` alone in mid-traffic restarts both     Sampling and return counting stay disarmed    test=reset
                counters while the decoder still returns old     after every reset until firmware arms them.
                words, so every sample meets a bit about 10,000
                words away.
-R7    serious  A synthesizer write unlocks the loop under       A synthesizer write and a synchronized loss   @R7
+R7    serious  A synthesizer write unlocks the loop under       A synthesizer write and a synchronized loss   test=synth
                traffic, and loss of lock leaves the block       of lock assert the internal reset, released
                clocked by an unlocked loop without a reset.     after 32 cycles of lock.
-R8    minor    Agree saturates while disagree keeps counting,   Both counts of a bin are halved when either   @R8
+R8    minor    Agree saturates while disagree keeps counting,   Both counts of a bin are halved when either   test=saturate
                so the log ratio drifts toward 0.                would overflow.
-R9    minor    Scan shift toggles the synthesizer's write       The write enable is blocked while             @R9
+R9    minor    Scan shift toggles the synthesizer's write       The write enable is blocked while             test=scan
                enable and leaves its pins random when           ``scan_mode`` is high.
                ``scan_mode`` falls.
 R10   serious  The south band could not hold the keep-out, six  Four lane columns of three tables, two bank   floorplan run, runs/
@@ -62,18 +62,18 @@ Second review
 ===== ======== ================================================ ============================================= ==============================
 Row   Severity Failing case                                     Change                                        Covered by
 ===== ======== ================================================ ============================================= ==============================
-C1    serious  Buffers indexed by LLR beat stop at a servo gap, The buffers advance in every cycle, non-LLR    @C1
+C1    serious  Buffers indexed by LLR beat stop at a servo gap, The buffers advance in every cycle, non-LLR    test=align
                so with every D_r at 32 bits the last 8 words of beats are stored as erasures, and validity
                a read leave after the gap, or never. After      and response slots follow reader 1 through
                reset, stale buffer words leave marked valid.    a flag store written in every cycle.
-C2    serious  Arming once the decoder holds no word from       Arming is refused while the block holds an    @C2
+C2    serious  Arming once the decoder holds no word from       Arming is refused while the block holds an    test=history
                before the reset still pairs later returns with  LLR word, clears both counts and the history
                the wrong samples when newer words are held.     together, and firmware arms only with the
                                                                 decoder empty.
-C3    serious  After a synthesizer write, 32 cycles of the old  The internal reset is held 128 cycles after   @C3
+C3    serious  After a synthesizer write, 32 cycles of the old  The internal reset is held 128 cycles after   test=synth
                lock flag end the reset before the synthesizer   the write, longer than the synthesizer's
                has compared the new frequency.                  longest time to drop lock, before counting.
-C4    serious  Random flop state at power-up can write the      The write enable is also gated by a flag      @C4
+C4    serious  Random flop state at power-up can write the      The write enable is also gated by a flag      test=reset (random start)
                synthesizer controls, which only ``scan_mode``   that ``rst_n`` clears asynchronously and the
                blocks, and stop the clock for good.             end of initialization sets.
 C5    serious  With the synthesizer at the die corner, its      The synthesizer sits at (5, 5) um inside a    floorplan check script

@@ -127,8 +127,8 @@ Address     Name                 Access Reset        Fields
 0x0034      ``HISTORY_DISCARDS`` RO     0            samples discarded as behind their return
 0x0035      ``ARM_REFUSED``      RO     0            arm writes refused with LLR words in flight
 0x0036      ``HALVINGS``         RO     0            count pairs halved on overflow, all readers
-0x0037      ``WORD_COUNT``       RO     0            [15:0] LLR words since arming
-0x0038      ``RETURN_COUNT``     RO     0            [15:0] decision beats since arming
+0x0037      ``WORD_COUNT``       RO     0            [15:0] LLR words since arming, wraps
+0x0038      ``RETURN_COUNT``     RO     0            [15:0] decision beats since arming, wraps
 0x0040      ``SYNTH_CONTROL``    RW     0x0000042C   [5:0] feedback divider, [10:8] charge-pump trim;
                                                      reset only by ``rst_n``; a write resets the block
 0x8000+     ``TABLE``            WO     identity     one table byte, see below

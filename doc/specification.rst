@@ -31,11 +31,22 @@ is not an LLR beat is written as zeros (an erasure) into the buffers of readers 
 the packet's bits [63:32] for a packet beat and zeros for an idle beat. The 256-cycle initialization
 therefore leaves every buffer entry written.
 
-D_r = zone offset + tracked correction, clamped to 0 to 1012 bits, and every clamp is counted. Reader 1 is
+D_r = zone offset + tracked correction, clamped to 0 to 1012 bits, and every clamp is counted. The
+correction is held in the clamped delay itself, so it does not grow while D_r sits at a clamp, and a zone
+offset above 1012 is also counted as a clamp. Reader 1 is
 the reference: its delay is its zone offset, always a multiple of 4 bits, and it is never corrected.
 Firmware sets the least zone offset to at least LAGS/2 bits, so that tracking can move both ways without a
 clamp. Writing a zone offset clears that reader's tracked correction. Zone offsets are changed only with
-the stream idle for at least 300 cycles.
+the stream idle for at least 300 cycles before and after the write, apart from the write itself. A change
+of D1 moves the output slots, so the response of a ``ZONE_OFFSET_1`` write can be lost or sent twice.
+
+Word w uses the delay held in cycle w - 2. A zone write first governs the word four cycles after its beat,
+and a correction is applied no earlier than two cycles after its strobe. The buffer has one read port, and
+the funnel keeps the word it read last, so in the first word after a change of D_r a lane whose beat is in
+neither buffered word reads 0 (an erasure). Reader 1's delay is a multiple of 4, so its lanes are never
+affected, and at most one of its context signs reads 0. Because a correction is applied when a non-LLR word
+leaves the funnel, that first word is three cycles later and can be an LLR word, so an outer reader can
+lose up to three lanes of one word to erasures at a correction.
 
 An LLR word's validity follows reader 1. The word formed in cycle w carries reader 1's beat w - q with
 q = D1/4, and it is an LLR word exactly when that beat was an LLR beat. A flag store of 256 entries, written

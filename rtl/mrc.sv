@@ -1,5 +1,5 @@
 module mrc #(
-    parameter int LAGS = 64
+    parameter int LAGS = 96
 ) (
     input  logic        ref_clk,
     input  logic        rst_n,

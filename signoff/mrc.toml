@@ -25,3 +25,25 @@ reason = "outside pin, asynchronous assertion and release through mrc_reset_sync
 scheme = "synchroniser"
 from = ["u_synth/lock"]
 reason = "the synthesizer's lock flag is asynchronous to clk"
+
+[[macro]]
+name = "freq_synth"
+lef = "views/freq_synth.lef"
+lib = { slow = "views/freq_synth_ss.lib", typical = "views/freq_synth_tt.lib", fast = "views/freq_synth_ff.lib" }
+model = ["models/freq_synth_pkg.sv", "models/freq_synth.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]

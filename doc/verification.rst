@@ -1,0 +1,191 @@
+Verification
+============
+
+The block is verified at its pins by one self-checking testbench, ``tb_mrc`` (``tb/tb_mrc.sv``), against a
+cycle-accurate reference model, ``mrc_model`` (``tb/mrc_model.sv``). The model is written from the
+specification and the Interface document alone. The testbench instantiates ``mrc`` once as ``dut`` with its
+default ``LAGS``, and reaches no signal inside it. It uses no DPI and writes no file.
+
+Testbench
+---------
+
+``ref_clk`` runs at the period given by ``+period_ns`` (40 ns by default), and the synthesizer model makes the
+block clock from it. Every input is driven 100 ps after a rising edge of ``chan_clk`` and every output is
+sampled on the falling edge, so the testbench runs unchanged on the RTL and on a zero-delay netlist. In scan
+mode the same timing holds on ``scan_clk`` (10 ns). Loss of lock is forced through
+``freq_synth_control_pkg::force_unlock`` of the synthesizer model.
+
+The model is stepped once for every rising edge of ``chan_clk`` with the inputs sampled at that edge, and
+predicts ``llr_valid``, ``llr_resp``, ``llr_tag`` and ``llr_data`` after the edge. It runs 12 edges behind
+the pins, which lets the testbench find the first accepted beat after a reset from the pins before the
+model reaches it. Every output is compared in every cycle, empty slots and cycles in reset included. The
+model holds the alignment history by cycle, the flag store, the 12 tables, both banks of every reader, the
+history and its matching, the correlator windows, the calibration engine and every register.
+
+The testbench also models the decoder: it returns the true bits of every LLR word after a set latency, with
+``dec_good`` constant over a codeword, and it can stall, hold its returns, lose a beat, add a beat or return
+inverted bits. The reader error model makes each reader's sign wrong with its own probability, which depends
+on the bin and on the two signs before.
+
+A run ends with ``BENCH PASS`` only if no comparison failed and the stimulus stayed inside the envelope below.
+A run stops after 10 failures, and a watchdog ends it at 20 ms of simulated time. Every run that carries LLR
+words prints ``FIGURE latency_cycles``, the largest pin-to-pin latency less the alignment offset q = D1/4,
+measured from the cycle in which a beat is on ``det_data`` to the cycle in which its word is on
+``llr_data``. The workload run prints ``FIGURE bits_per_cycle``: four times the LLR words out over the
+cycles that carried an LLR beat in.
+
+Runs
+----
+
+======================================================= =============================================================== ==============
+Plusargs                                                Checks                                                          Review rows
+======================================================= =============================================================== ==============
+``+test=workload``                                      32 sectors of 2048 beats at full rate with 60-cycle servo        R2
+                                                        gaps, delays 36, 32 and 29 bits, reader error model, decoder
+                                                        latency 5000, an engine update with automatic weights every
+                                                        eight sectors, status reads in the gaps; throughput and
+                                                        activity for power
+``+test=reset +verilator+rand+reset+2                   random start state, ``rst_n`` at its minimum from power-up,      R3, R6, C4
++verilator+seed+5``                                     ``chan_clk`` period before and after, no relock, identity map
+                                                        on the first beats, every register at reset, ``rst_n`` alone
+                                                        in mid-traffic with returns in flight (returns ignored,
+                                                        counts 0 until armed), minimum ``rst_n`` at six phases and
+                                                        again at eight steps of the release, first-cycle access of
+                                                        each kind after every reset
+``+test=config``                                        every register written and read with tagged responses,           R2
+                                                        read-only, write-only and unmapped addresses, opcodes 0 and 3,
+                                                        both flags, a read and a write to one register at every
+                                                        distance around the sampling edge for q = 0, 10 and 63, two
+                                                        writes to one register, swaps with the engine off, 1,000
+                                                        table writes seen through LLR words, saturation of
+                                                        ``PROTOCOL_ERRORS``
+``+test=align`` and ``+test=align +seed=2``             D_r = 0 with a gap of every beat kind after every burst length   R1, C1
+                                                        from 1 to 40, ten delay sets at any bit offset up to 1012 and
+                                                        above (clamp), every delay from 0 to 16 bits, erasures and
+                                                        masked context signs, every D_r = 32 with 1 to 9 beats and a
+                                                        1000-cycle gap, the first words after ``rst_n``
+``+test=track``                                         bursts of 256 beats with aligned correlator windows, peaks and   R1
+                                                        counts, a tie between lags, threshold above every count,
+                                                        corrections both ways, the lower clamp (zone 0, residual -3)
+                                                        and the upper clamp (1008, residual +8), ``CLAMPS``, and a
+                                                        correction applied in a single non-LLR beat between LLR words
+``+test=history``                                       arm refused with words in flight at q = 0 and q = 8, accepted    R4, R5, C2
+                                                        once they have left, counts and history cleared on arming,
+                                                        decoder latency at all eight phases, 20,000 words with no
+                                                        return then returns and back to latency 300, lost and extra
+                                                        return beats (one and eight), 2,048 samples discarded in one
+                                                        search, every count checked through an engine update after
+                                                        every phase
+``+test=calib`` and ``+test=calib +seed=2``             calibration end to end on the reader error model, firmware       R3
+                                                        table writes during an update, two requests merged while an
+                                                        update runs, minimum count 0 and 0x1FFFF, automatic weights
+                                                        including both clamps (inverted returns, scale 255)
+``+test=saturate``                                      one bin of every reader driven past 65,535: both counts halved,  R8
+                                                        ``HALVINGS`` = 3, the engine's entries from the halved counts
+``+test=synth``                                         ``SYNTH_CONTROL`` rewritten with the same value, a trim change,  R7, C3
+                                                        a divider of 40 (period 1.0 ns) and back, forced loss of lock
+                                                        in mid-traffic, ``rst_n`` and loss of lock together in both
+                                                        orders, ``rst_n`` during the hold after a write, a divider out
+                                                        of range recovered by ``rst_n``
+``+test=scan``                                          functional capture on ``scan_clk`` with ``SYNTH_CONTROL``        R9
+                                                        writes blocked, shift with random stimulus and write packets,
+                                                        the synthesizer still at 1.1 GHz with no relock afterwards
+======================================================= =============================================================== ==============
+
+Every run reads every register and counter back through response packets at quiet points. Row C5 and rows
+R10 to R13 are physical and are covered by the flow's own checks.
+
+First accepted beat
+-------------------
+
+After every reset the testbench offers a beat in every cycle (LLR beats, reads or writes, by turns) and takes
+the first answered one as the first accepted beat. No earlier beat may be answered, and every later one must
+be. The Interface document leaves the depth of the synchronizers open, so the first accepted beat is checked
+against these windows, counted in edges of ``chan_clk``:
+
+============================================== ===================================
+Release reference                              First accepted beat
+============================================== ===================================
+first edge after ``rst_n`` rises (R)           R + 257 to R + 300
+first edge after the clock restarts (S)        S + 286 to S + 300
+edge in which a ``SYNTH_CONTROL`` write acts   P + 384 to P + 428
+============================================== ===================================
+
+When two references apply, the later window holds.
+
+Cycles left to the design
+-------------------------
+
+Where the specification gives no cycle, the model leaves the affected bits unchecked for a few cycles and
+checks them again once they are settled. The testbench prints how many words and responses were left out.
+
+======================================== ==============================================================
+Item                                     Unchecked
+======================================== ==============================================================
+firmware ``TABLE`` or ``WEIGHT`` write   LLR word data with its table read from 4 cycles before to 6
+                                         after the write
+engine update                            LLR word data from the swap until a ``STATUS`` read shows the
+                                         engine idle; ``WEIGHT_r`` with automatic weights; ``STATUS``
+                                         bits 2 to 4 outside 16 to 250 cycles after the swap
+correction                               ``DELAY_r`` and ``CLAMPS`` until the correction is applied;
+                                         ``PEAK_r`` during the peak search (at most 2 LAGS + 32 cycles)
+correlator window phase                  ``PEAK_r`` once a window may have ended, after LLR words
+                                         arrived during a peak search or a zone offset was written in
+                                         the middle of a window; if tracking is on, the data of LLR
+                                         words and ``CLAMPS`` as well
+counters                                 a read within 24 cycles of an event that changes the counter
+``WORD_COUNT``, ``RETURN_COUNT``         above 65,535 (wrap or saturation is not stated)
+``ZONE_OFFSET_1`` write that changes q   the write's own response may be at either delay, at both or
+                                         missing
+change of D_r                            the data of the first LLR word that uses the new delay, whose
+                                         erased lanes depend on the buffer word read last
+internal reset                           data and tag for 8 cycles after it is asserted; flags for 3
+                                         cycles after a forced loss of lock and 2 after a synthesizer
+                                         write
+======================================== ==============================================================
+
+Stimulus envelope
+-----------------
+
+The model stops a run as a testbench fault when the stimulus leaves what the specification defines. The
+testbench keeps to it: zone offsets change with no beat for 300 cycles before, and ``ZONE_OFFSET_1`` with no
+packet either; an arm write is at least 8 + q cycles after the last LLR beat (or clearly within its flight
+to test refusal) and no LLR beat or decision is within two cycles of an arm or disarm; the decoder is empty
+when the block is armed and holds its returns for 40 cycles around a swap and through a waiting swap; the
+decoder latency is at least 24 cycles; no firmware write meets an entry that a running update writes; and
+``CONTROL`` is not written with bit 0 set while armed.
+
+Status on the current RTL
+-------------------------
+
+The runs were built with Verilator 5.046 and run both on their own and through ``signoff run --only
+design,bench``. Eleven runs pass and one fails on the design. Together they take about 12 s.
+
+========================= ======== ==================================================================
+Run                       Result   Note
+========================= ======== ==================================================================
+workload                  pass     latency 8 cycles, 4.000 bits per cycle
+reset                     pass     first beat 290 cycles after the ``rst_n`` release edge
+config                    pass
+align, align seed 2       pass
+track                     pass     a correction in a one-cycle gap reaches the fifth word after it
+history                   fail     the history keeps 2,049 samples, one more than the
+                                   specification's 2,048
+calib, calib seed 2       pass
+saturate                  pass     ``HALVINGS`` reads 3
+synth                     pass     first beat 290 cycles after the clock restarts, 417 after a
+                                   ``SYNTH_CONTROL`` write
+scan                      pass
+========================= ======== ==================================================================
+
+In the history run, 20,000 words are sent with no return: ``HISTORY_DROPS`` and
+``RETURN_MISSES`` read 464 where 465 are expected, and the extra sample is later matched, so the tables written
+by the next engine update differ from the model's.
+
+Not covered
+-----------
+
+The abandoned history search (a search still running at the next eighth beat) is not provoked, because the
+search speed is not specified. The push register full while the history is not full is not provoked. The
+engine's table writes are compared only after the update ends, not cycle by cycle. ``scan_out`` and the scan
+chains are left to the scan shift simulation. Gate-level runs are made by the sign-off tool, not here.
