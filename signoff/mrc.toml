@@ -15,6 +15,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional mode: scan_en is held low, so scan_in reaches no register and scan_out only
+# follows the last flop of its chain; they keep a budget of 400 ps against the mean clock arrival
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

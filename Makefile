@@ -1,0 +1,153 @@
+SHELL = /bin/bash
+DESIGN_TOP = mrc
+BUILD_DIR ?= build/mrc
+VIEWS_DIR ?= views
+# correlator lags, taken from the RTL's default so that the netlist and the bench agree
+LAGS ?= $(shell sed -n 's/.*parameter int LAGS = \([0-9]*\).*/\1/p' rtl/mrc.sv)
+THREADS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+include flow/settings.mk
+
+LIB_DIR = $(BUILD_DIR)/lib
+STAMP_DIR = $(BUILD_DIR)/stamps
+LOG_DIR = $(BUILD_DIR)/logs
+
+# sources as design.json lists them, else every file under rtl/
+DESIGN_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
+
+SS_LIBS = $(call cell_libs,SS)
+TT_LIBS = $(call cell_libs,TT)
+FF_LIBS = $(call cell_libs,FF)
+DFF_LIB = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(PRIMARY_VT)_SS_nldm_220123.lib
+UNPACKED_LIBS = $(filter $(LIB_DIR)/%,$(SS_LIBS) $(TT_LIBS) $(FF_LIBS))
+
+export FLOW_HOME PLATFORM_DIR BUILD_DIR VIEWS_DIR DESIGN_TOP LAGS THREADS DESIGN_FILES
+export SYNTH_LIBS = $(SS_LIBS)
+export MACRO_LIBS = $(SRAM_LIBS) $(call synth_view,ss)
+export DFF_LIB DONT_USE_CELLS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_IN_FF CLOCK_PERIOD_PS
+export TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
+export SS_LIBS TT_LIBS FF_LIBS SRAM_LIBS SRAM_MACROS CELL_LEFS MACRO_LEFS
+export SYNTH_VIEW_SS = $(call synth_view,ss)
+export SYNTH_VIEW_TT = $(call synth_view,tt)
+export SYNTH_VIEW_FF = $(call synth_view,ff)
+export CORE_MARGIN_UM CORE_UTILIZATION CORE_ASPECT MAX_ASPECT SYNTH_ORIGIN_UM KEEPOUT_UM MACRO_CHANNEL_UM MULTIPLIER_CHANNEL_UM
+export WEST_STRIP_UM EAST_STRIP_UM SHORT_ROW_UM TAP_CELL TAP_DISTANCE_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export BUMP_PITCH_UM BUMP_PAD_UM PLACE_DENSITY SCAN_CHAINS SCAN_OUT_BUFFER SCAN_CELL_SIZES SETUP_SLACK_MARGIN_PS
+export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
+export TMPDIR ?= /tmp
+
+# settings by stage, part of each stage's key
+synth_SETTINGS = $(DESIGN_TOP) $(LAGS) $(VIEWS_DIR) $(VT_FLAVOURS) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS) $(ABC_SCRIPT) \
+  $(ABC_DRIVER_CELL) $(ABC_LOAD_IN_FF) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS)
+floorplan_SETTINGS = $(CORE_MARGIN_UM) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MAX_ASPECT) $(SYNTH_ORIGIN_UM) $(KEEPOUT_UM) \
+  $(MACRO_CHANNEL_UM) $(MULTIPLIER_CHANNEL_UM) $(WEST_STRIP_UM) $(EAST_STRIP_UM) $(SHORT_ROW_UM) $(TAP_CELL) \
+  $(TAP_DISTANCE_UM) $(SCAN_CELL_SIZES)
+pdn_SETTINGS = $(BUMP_PITCH_UM) $(BUMP_PAD_UM)
+global_place_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_OUT_BUFFER)
+place_SETTINGS = $(SETUP_SLACK_MARGIN_PS)
+
+CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+COMMON_INPUTS = flow/common.tcl $(CONSTRAINTS) $(SRAM_LIBS) $(MACRO_LEFS) \
+  $(call synth_view,ss) $(call synth_view,tt) $(call synth_view,ff)
+
+# stage order, each with its script, checkpoint and extra inputs
+STAGES = synth floorplan pdn global_place place cts route finish
+synth_SCRIPT = flow/synth.tcl
+synth_OUTPUT = $(BUILD_DIR)/synth.v
+synth_INPUTS = flow/synth.tcl $(DESIGN_FILES) $(filter-out $(LIB_DIR)/%,$(SS_LIBS)) $(SRAM_LIBS) $(call synth_view,ss)
+floorplan_PREVIOUS = synth
+floorplan_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl $(COMMON_INPUTS)
+pdn_PREVIOUS = floorplan
+pdn_INPUTS = flow/pdn.tcl $(COMMON_INPUTS)
+global_place_PREVIOUS = pdn
+global_place_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl $(COMMON_INPUTS)
+place_PREVIOUS = global_place
+place_INPUTS = flow/place.tcl $(COMMON_INPUTS)
+cts_PREVIOUS = place
+cts_INPUTS = flow/cts.tcl $(COMMON_INPUTS)
+route_PREVIOUS = cts
+route_INPUTS = flow/route.tcl $(COMMON_INPUTS)
+finish_PREVIOUS = route
+finish_INPUTS = flow/finish.tcl $(COMMON_INPUTS)
+$(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_SCRIPT = flow/$(s).tcl)$(eval $(s)_OUTPUT = $(BUILD_DIR)/$(s).odb))
+
+.PHONY: picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
+
+all: place
+
+libs: $(UNPACKED_LIBS)
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(LIB_DIR)
+	zcat $< > $@.tmp && mv $@.tmp $@
+
+# A stage runs again when the content of its inputs, its settings or the key of the stage before it changed.
+define stage_rule
+$(1): libs $(if $($(1)_PREVIOUS),$($(1)_PREVIOUS))
+	@mkdir -p $(STAMP_DIR) $(LOG_DIR) $(BUILD_DIR)/reports
+	@for f in $($(1)_INPUTS); do test -f $$$$f || { echo "$(1): missing input $$$$f"; exit 1; }; done
+	@{ sha256sum $($(1)_INPUTS); echo '$($(1)_SETTINGS)'; $(if $($(1)_PREVIOUS),cat $(STAMP_DIR)/$($(1)_PREVIOUS).key;) } \
+	  | sha256sum | cut -d' ' -f1 > $(STAMP_DIR)/$(1).key.new
+	@if [ -f $($(1)_OUTPUT) ] && cmp -s $(STAMP_DIR)/$(1).key.new $(STAMP_DIR)/$(1).key; then \
+	  echo "$(1): up to date"; rm -f $(STAMP_DIR)/$(1).key.new; \
+	else \
+	  echo "$(1): running $($(1)_SCRIPT), log $(LOG_DIR)/$(1).log"; rm -f $(STAMP_DIR)/$(1).key; start=$$$$(date +%s); \
+	  $(call $(1)_COMMAND) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
+	  mv $(STAMP_DIR)/$(1).key.new $(STAMP_DIR)/$(1).key; \
+	  echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"; \
+	fi
+endef
+
+synth_COMMAND = $(YOSYS) -c flow/synth.tcl
+openroad_command = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $(1)
+$(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_COMMAND = $$(call openroad_command,flow/$(s).tcl)))
+$(foreach s,$(STAGES),$(eval $(call stage_rule,$(s))))
+
+# CI: through global placement, then the constraints in each mode and the floorplan and scan checks
+CHECK_DB ?= $(if $(wildcard $(BUILD_DIR)/place.odb),$(BUILD_DIR)/place.odb,$(BUILD_DIR)/global_place.odb)
+export CHECK_DB
+
+ci-flow: global_place
+	@status=0; \
+	for mode in flow func shift; do \
+	  CHECK_MODE=$$mode CHECK_STAGE=global_place $(call openroad_command,flow/ci_checks.tcl) > $(LOG_DIR)/ci_checks_$$mode.log 2>&1; \
+	  code=$$?; grep -E '^ci_checks' $(LOG_DIR)/ci_checks_$$mode.log || tail -5 $(LOG_DIR)/ci_checks_$$mode.log; \
+	  [ $$code -eq 0 ] || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/global_place.odb || status=1; \
+	[ $$status -eq 0 ] && echo "ci-flow: PASS" || { echo "ci-flow: FAIL"; exit 1; }
+
+check-floorplan:
+	@mkdir -p $(LOG_DIR); set -o pipefail; $(call openroad_command,scripts/check_floorplan.tcl) 2>&1 | tee $(LOG_DIR)/check_floorplan.log | sed -E '/^\[INFO|^OpenROAD|^Features|^This program|^license|^\s*$$/d'
+
+# signoff's feed points under the bumps
+POWER_SOURCES_FILE ?= $(BUILD_DIR)/power_sources.toml
+export POWER_SOURCES_FILE
+power-sources: pdn
+	$(call openroad_command,scripts/power_sources.tcl)
+
+# layout picture of the latest placed database
+PICTURE_PNG ?= $(BUILD_DIR)/place.png
+picture:
+	@mkdir -p $(LOG_DIR)
+	PICTURE_BOXES=$(BUILD_DIR)/picture.boxes $(call openroad_command,scripts/layout_boxes.tcl) > $(LOG_DIR)/picture.log 2>&1
+	PICTURE_BOXES=$(BUILD_DIR)/picture.boxes PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r scripts/layout_picture.py
+	@echo "picture: $(PICTURE_PNG) from $(CHECK_DB)"
+
+clean-stamps:
+	rm -rf $(STAMP_DIR)
+
+# any script in the flow's environment, for example: make openroad-script SCRIPT=flow/report.tcl
+openroad-script:
+	$(call openroad_command,$(SCRIPT))
+
+# continuous integration, as the README gives it: the bench with coverage and mutants, the flow through
+# global placement with its checks, and the early sign-off of the constraints and taps on the placed database
+SIGNOFF_CORES ?= 8
+ci:
+	signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/mrc.toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)

@@ -1,0 +1,151 @@
+Floorplan
+=========
+
+The block is a rectangle whose height is set by its macros and whose width by its area. Data enters at the
+west edge, passes the alignment buffers, the correlator and the lookup tables, and leaves at the east edge.
+The frequency synthesizer sits in the southwest corner. Every coordinate below is in micrometres from the
+die's lower left corner. The floorplan script derives them from the synthesized netlist and the macro views
+on every run, so the figures given here are those of the synthesis at ``LAGS`` = 96.
+
+Outline
+-------
+
+The core stands 0.54 um (two rows) inside the die, so that the outermost rails keep their vias. The height
+is the larger of two figures: the core area at the target utilization over the planned aspect of 1.13, and
+the west stack, which is the tallest column of fixed parts:
+
+======================================== =========
+Item                                     Height
+======================================== =========
+synthesizer keep-out (5 + 45 + 5)        55.00
+calibration bank pair                    42.00
+three lookup tables                      84.00
+core margin at the top                   0.54
+west stack                               181.54
+======================================== =========
+
+The width is the core area at 52% utilization over the core height, counted as all instance area (cells
+and macros) of the synthesized netlist, and at least the south band:
+
+=========================================== =========
+Item                                        Width
+=========================================== =========
+synthesizer keep-out                        55.00
+two bank pairs (2 x (16.72 + 10 + 16.72))   86.88
+channel west of the history                 10.00
+history macro                               20.33
+east strip                                  20.00
+south band                                  192.21
+=========================================== =========
+
+Both figures are rounded up to the row height (0.27) and the site width (0.054). With ``LAGS`` = 96 the
+synthesized instance area was 19,060 um2, which gave a die of 204.228 x 181.710 um, an aspect of 1.124 and
+51.9% utilization of the core. The west stack set the height, only 0.4 um above the area's own figure.
+With ``LAGS`` = 64 the area was 18,323 um2 and the die 196.344 x 181.710 um. An outline wider than 1.25 times
+its height, or one in which a channel below falls under its minimum, stops the script.
+
+Regions
+-------
+
+=================== =================================== ====================================================
+Region              x, y                                Contents
+=================== =================================== ====================================================
+synthesizer         0 to 55, 0 to 55                    ``u_synth`` at (5, 5) and its 5 um keep-out
+west strip          0 to 15, 55 to top                  ``det_*`` and ``chan_clk`` pins, input registers
+alignment column    15 to 23.36, top - 100.8 to top     three buffers stacked and abutted, pins east
+correlator          23.36 to the lookup block, 97 up    funnels and correlator
+calibration         west of the lookup block, 55 to 97  third bank pair, histogram and calibration logic
+south bank row      55 to 141.88, bottom                two bank pairs with facing pins
+lookup block        history - 10 - 63.44 to history     four lane columns of three tables
+                    - 10, 97 to top
+history column      west of the east strip, 0.54 to      sample history, pins west
+                    167.14
+east strip          last 20 um                          ``llr_*`` and ``dec_*`` pins, output registers
+=================== =================================== ====================================================
+
+Rows stop 1 um from every macro and are kept down to 5 um of width, so the west strip, the multiplier
+channels and the channels in front of SRAM pins hold cells. Every row segment ends in a tap cell, so no
+cell lies more than 25 um from a tap. The keep-out is a hard placement blockage with no rows. While the grid is built it is obstructed on every
+layer, so no digital grid wire enters it. Signal routing reaches the synthesizer's pins on its east edge
+through the keep-out's east side.
+
+Macros
+------
+
+Every SRAM has its pins on one vertical edge, on the west edge in R0 and on the east edge in MY. No macro
+is turned by 90 degrees. Macros sit flush with the core edge, abut on their pinless sides, or keep channels
+of at least 10 um. They obstruct M1 to M4, so signals cross them on M5 to M7.
+
+=================================== ================== ====== =================================================
+Instances                           Macro              Orient Place
+=================================== ================== ====== =================================================
+``u_align_0..2`` ``u_buffer``       fakeregfile_128x64 MY     alignment column, reader 0 on top, flush with the
+                                                              top edge
+``u_lookup`` ``g_reader[r]``        fakeregfile_64x64  MY, R0 column per lane k, reader r at row r from the
+``g_lane[k]`` ``u_table``                                     top; lanes 0 and 2 MY, lanes 1 and 3 R0, so that
+                                                              each lane pair faces a 15 um multiplier channel
+                                                              and lanes 1 and 2 abut back to back
+``u_hist_0..1`` ``u_bank_0..1``     fakeram_256x64     MY, R0 south row: bank 0 MY, 10 um channel, bank 1 R0
+``u_hist_2`` ``u_bank_0..1``        fakeram_256x64     MY, R0 calibration region, same pair, under the lane 0
+                                                              column and abutting its west edge
+``u_history`` ``u_fifo``            fakeram7_2048x39   R0     history column, flush with the bottom edge, which
+                                                              leaves 14 um above it and a channel of at least
+                                                              10 um on its west side
+``u_synth``                         freq_synth         R0     (5, 5)
+=================================== ================== ====== =================================================
+
+The lookup block stands 10 um west of the history, because the history's pins face that channel over the
+whole macro height. The calibration pair's top is level with the lowest table, and it must stay above the
+keep-out and at least 10 um above the south row, which is what fixes the west stack.
+
+Pins
+----
+
+Pins lie on the tracks of M4 on the west and east edges and of M5 on the south edge, spread evenly over
+their ranges.
+
+=========================================== ====== ==========================================================
+Ports                                       Side   Range
+=========================================== ====== ==========================================================
+``chan_clk``, ``det_data[95:0]``,           west   from 2 um above the keep-out to 2 um below the top, reader
+``det_valid``, ``det_cfg``                         2 lowest like the alignment column
+``llr_data``, ``llr_valid``, ``llr_resp``,  east   beside the lookup block, from its bottom edge to the top
+``llr_tag``
+``dec_bits``, ``dec_valid``, ``dec_good``   east   from 12 to 4 um below the lookup block
+``ref_clk``                                 south  in the keep-out's east side, next to the synthesizer, or
+                                                   under its pin where that faces south
+``rst_n``, ``scan_*``                       south  in the gap between the south bank row and the history
+=========================================== ====== ==========================================================
+
+Power grid
+----------
+
+The block is fed through flip-chip bumps on M9. VDD and VSS bumps each form a 40 um grid, the two offset by
+20 um in x and in y, centred on the die; a bump whose 16 um pad would reach into the synthesizer's keep-out
+is left out. Every M9 strap stands under a column of bumps.
+
+====== ============ ====================== ========================================================
+Layer  Width (um)   Pitch (um)             Use
+====== ============ ====================== ========================================================
+M1, M2 0.018        0.54                   rails along the rows
+M5     0.12         5.4                    straps, also over the SRAMs, joined to their M4 pins
+M6     0.288        5.4                    straps
+M7     0.544        10.8                   straps
+M8     1.6          20 (10 between nets)   mesh
+M9     1.6          40 (20 between nets)   mesh, under the bump columns
+====== ============ ====================== ========================================================
+
+The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 0.114 um, which
+keeps the cut spacing of the kit's rules. M8 and M9 carry no signal. The synthesizer has its own supply
+nets VDDA and VSSA on its M9 pin bars, on which its dedicated bumps land, and no digital grid wire enters
+its keep-out. The sign-off feed points are written by ``make power-sources``: five points along the M9 strap
+under each pad, and five along each of the synthesizer's pin bars.
+
+Scan
+----
+
+After the floorplan every plain flop becomes the scan flop of the same size (DFFHQNx1 to x3 to SDFHx1 to x3).
+Flops with an asynchronous reset and the first stage of every synchronizer stay out of the chains. After
+global placement the scan flops are cut into eight vertical stripes of equal count, one chain each, west to
+east; a chain runs up the west half of its stripe and down the east half, from ``scan_in[i]`` to
+``scan_out[i]``, so the chain lengths differ by at most one.
