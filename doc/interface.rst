@@ -68,13 +68,13 @@ n + 8 + D1/4, where D1 is the center reader's delay in bits (always a multiple o
 an LLR beat leaves an empty slot at the same distance, and a packet that asks for a response gets it in the
 slot that it left itself. Responses therefore never queue and never meet an LLR word.
 
-============ ============ =========== ====================================================
+============= ============ =========== ========================================================
 ``llr_valid`` ``llr_resp`` ``llr_tag`` ``llr_data``
-============ ============ =========== ====================================================
-1            0            0           combined LLR word
-0            1            packet tag  value of the addressed register when the response leaves
-0            0            0           0
-============ ============ =========== ====================================================
+============= ============ =========== ========================================================
+1             0            0           combined LLR word
+0             1            packet tag  value of the addressed register when the response leaves
+0             0            0           0
+============= ============ =========== ========================================================
 
 The response data is sampled from the registers at edge q + 3 of the packet's beat, where q = D1/4, and
 not when the packet arrives. A response therefore sees every write whose beat came no more than q + 2

@@ -95,7 +95,7 @@ Tracking
 ``mrc_corr`` correlates the signs of readers 0 and 2 against reader 1 over ``LAGS`` lags, l = -LAGS/2 to
 LAGS/2 - 1. Over a window of 256 LLR words (1024 bits) it counts, for each lag, the bits i for which the
 outer reader's sign at bit i + l equals reader 1's sign at bit i. Only LLR words are counted. At the end of
-a window it finds the lag with the largest count (the one of least |l| on a tie, then the lower l), reports
+a window it finds the lag with the largest count (the one of least absolute l on a tie, then the lower l), reports
 it in ``PEAK_0`` and ``PEAK_2``, and restarts. The search scans the counters in LAGS cycles and reports in
 one more, and words that arrive meanwhile are not counted. If tracking is enabled and the peak count
 reaches ``TRACK_THRESHOLD``, the outer reader's delay changes by -l. The change waits for a cycle in which

@@ -108,6 +108,8 @@ module mrc_model
     logic        alt_ok;
     pins_out_t   alt;
     logic        any_ok;
+    logic [15:0] choice_ok;
+    logic [15:0][31:0] choices;
     logic        is_response;
     logic        is_word;
     logic [15:0] address;
@@ -175,6 +177,8 @@ module mrc_model
   int          beat_kind [1024];
   int          word_kind [1024];
   int          word_delay [3][1024];
+  bit          erasing;
+  longint      erased_beat [3][2];
   bit          word_known [1024];
   longint      last_llr_beat;
   longint      last_packet_beat;
@@ -478,6 +482,8 @@ module mrc_model
     if (m > now || m < now - 1000)
       return 8'h00;
     if (beat_kind[int'(m & 1023)] != KIND_LLR)
+      return 8'h00;
+    if (erasing && (m == erased_beat[r][0] || m == erased_beat[r][1]))
       return 8'h00;
     return beat_data[int'(m & 1023)][32 * r + 8 * int'(x & 3) +: 8];
   endfunction
@@ -1085,6 +1091,59 @@ module mrc_model
     clamps_unsure_until = now + 16;
   endfunction
 
+  function automatic logic [31:0] word_value(longint w);
+    logic [31:0] data;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      int sum;
+      int lane;
+      sum = 0;
+      /* verilator unroll_disable */
+      for (int r = 0; r < 3; r++) begin
+        longint x;
+        logic [7:0] value;
+        x = 4 * w + k - delay[r];
+        value = llr_at(r, x);
+        sum += int'($signed(table_entry[r][k][value[7:2]][context_at(r, x)])) * int'(weight[r]);
+      end
+      lane = (sum + 32) >>> 6;
+      if (lane > 127)
+        lane = 127;
+      if (lane < -128)
+        lane = -128;
+      data[8 * k +: 8] = lane[7:0];
+    end
+    return data;
+  endfunction
+
+  // first word after a correction
+  // Beat c = w - ceil(D/4) of a corrected reader is always read, and beats c - 1 and c + 1 may each be an
+  // erasure. Every combination is accepted, any other value fails.
+  function automatic void erasure_choices(longint w, inout slot_t out);
+    bit changed [3];
+    changed[1] = 0;
+    erased_beat[1][0] = -1;
+    erased_beat[1][1] = -1;
+    changed[0] = delay[0] != word_delay[0][int'((w - 1) & 1023)];
+    changed[2] = delay[2] != word_delay[2][int'((w - 1) & 1023)];
+    /* verilator unroll_disable */
+    for (int e = 0; e < 16; e++) begin
+      if ((!changed[0] && e[1:0] != 2'b00) || (!changed[2] && e[3:2] != 2'b00))
+        continue;
+      /* verilator unroll_disable */
+      for (int r = 0; r < 3; r += 2) begin
+        longint c;
+        c = w - longint'((delay[r] + 3) / 4);
+        erased_beat[r][0] = e[r] ? c - 1 : -1;
+        erased_beat[r][1] = e[r + 1] ? c + 1 : -1;
+      end
+      erasing = 1;
+      out.choices[e] = word_value(w);
+      erasing = 0;
+      out.choice_ok[e] = 1;
+    end
+  endfunction
+
   // word formed at this edge (table read), leaving at edge now + 4
   function automatic void form_word();
     bit first_after_change;
@@ -1157,9 +1216,10 @@ module mrc_model
                      disagree[r][0][word_contexts[r][k]][word_bins[r][k]], disagree[r][1][word_contexts[r][k]][word_bins[r][k]]);
         end
       end
-      if (engine_running || now < words_checked_from || !delay_known[0] || !delay_known[1] || !delay_known[2] ||
-          first_after_change)
+      if (engine_running || now < words_checked_from || !delay_known[0] || !delay_known[1] || !delay_known[2])
         out.mask = '0;
+      else if (first_after_change)
+        erasure_choices(w, out);
       if (armed) begin
         if (word_count % 8 == 0) begin
           sample_t sample;
@@ -1346,6 +1406,22 @@ module mrc_model
     checked_slots++;
     value = expected.value;
     mask = expected.mask;
+    if (expected.choice_ok != '0) begin
+      /* verilator unroll_disable */
+      for (int e = 0; e < 16; e++) begin
+        if (expected.choice_ok[e] && seen.data === expected.choices[e])
+          value.data = expected.choices[e];
+      end
+      if (value.data !== seen.data) begin
+        message = $sformatf("first word after a correction %08h is none of the words with erasures:", seen.data);
+        /* verilator unroll_disable */
+        for (int e = 0; e < 16; e++) begin
+          if (expected.choice_ok[e])
+            message = {message, $sformatf(" %08h", expected.choices[e])};
+        end
+        return 0;
+      end
+    end
     if (expected.is_response)
       mask = mask & response_mask(expected.address, expected.snapshot);
     if (seen.valid !== value.valid || seen.resp !== value.resp || seen.tag !== value.tag ||

@@ -1462,6 +1462,31 @@ module tb_mrc;
       idle(200);
       read_all_registers();
     end
+
+    // the same with steps of several beats, so that the first word after the correction refills its window;
+    // each step is sent with the gap at two beats one apart, so that beat c of that word falls in either
+    // half of a buffer word
+    for (int n = 0; n < 8; n++) begin
+      int steps [4][2];
+      int i;
+      i = n / 2;
+      steps = '{'{-19, 14}, '{21, -17}, '{-30, 27}, '{13, -26}};
+      pin_reset_during(0.3 * i, PROBE_READ, 0);
+      zone_offsets(64, 64, 64);
+      write_reg(A_CONTROL, 32'h2);
+      track_offset = '{steps[i][0], 0, steps[i][1]};
+      track_burst();
+      random_llr(170 + n % 2);
+      idle(1);
+      random_llr(40);
+      idle(30);
+      write_reg(A_CONTROL, 32'h0);
+      idle(20);
+      read_all_registers();
+      random_llr(300);
+      idle(200);
+    end
+    read_all_registers();
   endtask
 
   // an engine update shows every count of the idle banks in the tables
