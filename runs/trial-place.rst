@@ -73,6 +73,16 @@ multipliers (the byte flops in the lookup columns drive the channel) and the thr
 detector inputs have at least +65.8 ps against their 590 ps input delay, the LLR outputs +222 ps and the
 decision inputs +406 ps (LAGS = 64 run).
 
+Own checks seen to fail
+-----------------------
+
+The floorplan check (``make check-floorplan``) failed 3 of its items and exited non-zero on a copy of the
+placed database with the history macro turned to R90 and one flop moved into the synthesizer's keep-out.
+The synthesizer views' check (``scripts/check_views.tcl``) failed with 6 faults on a broken copy of the
+views (a pin off the M4 tracks, the M9 obstruction touching VDDA, a time unit of ns, ``clk_out`` as an
+input, a missing ``lock`` and an extra pin in the model), and on a Liberty syntax error, a missing file and
+an unset ``FLOW_HOME``. ``make ci-flow`` stops on any warning while the constraints are read.
+
 What failed or was not checked
 ------------------------------
 

@@ -55,3 +55,9 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to SDFH and stitched into eight chains after the floorplan; the RTL ties scan_out low"
