@@ -31,8 +31,8 @@ total          40,965    46,266
 The correlator grows by about 168 cells a lag, so 50,000 cells would need about 118 lags. The largest
 allowed value, 96, comes nearest and gives 46,266 cells, 7.5% short of the estimate. Nothing was padded to
 close the gap. Reader 1's alignment unit is three times the others because its flag store of 256 x 2 bits
-is built from flip-flops, and the alignment, combiner and histogram units are each above the plan's
-estimate, while the correlator is close to it.
+is built from flip-flops, which puts the three alignment units at 9,400 cells against a first estimate
+of 4,000.
 
 After placement the block holds 43,842 standard cells (1,737 of them timing repair buffers), 7,151 taps and
 23 macros, 51,016 instances in all. SLVT cells were 25% of the synthesized cells at LAGS = 64, under the
