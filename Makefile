@@ -48,6 +48,10 @@ floorplan_SETTINGS = $(CORE_MARGIN_UM) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MAX_
 pdn_SETTINGS = $(BUMP_PITCH_UM) $(BUMP_PAD_UM)
 global_place_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_OUT_BUFFER)
 place_SETTINGS = $(SETUP_SLACK_MARGIN_PS)
+cts_SETTINGS = $(CTS_BUFFER) $(MIN_CLOCK_ROUTING_LAYER) $(HOLD_SLACK_MARGIN_PS) $(CHAN_CLK_TOLERANCE_PS) \
+  $(CHAN_CLK_MAX_BUFFERS) $(SETUP_SLACK_MARGIN_PS)
+route_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(MIN_CLOCK_ROUTING_LAYER)
+finish_SETTINGS = $(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY) $(KLAYOUT_TECH)
 
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 COMMON_INPUTS = flow/common.tcl $(CONSTRAINTS) $(SRAM_LIBS) $(MACRO_LEFS) \
@@ -151,3 +155,5 @@ ci:
 	signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/mrc.toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+
+include scripts/checks.mk
