@@ -30,6 +30,8 @@ The figures come from commit cc0e90b (runs/README.rst and runs/trial-place.rst).
 | starting utilization | 52% | 51.9% at synthesis, 53.5% placed | trial-place-lags96 |
 | synthesizer keep-out | 5 um, no cells or grid | clean on the placed database | check-floorplan |
 | SLVT share | at most 35% | 25% at synthesis (LAGS = 64) | trial-place-lags64 |
+| scan shift through every chain | all 8 chains | pass, chains of 759 and 760 flops | make check-scan on trial-place-lags96 |
+| no unknown control output after reset | none | pass, 457 cycles after release | make check-four-state |
 | chan_clk latency match | within 25 ps, SS and FF | not built | |
 | static IR drop | 2% per rail | not run | |
 | routing, DRC, LVS, antennas | clean | not run | |
@@ -37,7 +39,7 @@ The figures come from commit cc0e90b (runs/README.rst and runs/trial-place.rst).
 Closed: the specification and the review table, the full RTL, the reference model and testbench, the
 synthesizer's views, the constraints in both modes, and the flow through placement with its checks.
 Open: the clock tree with the `chan_clk` branch, routing, fill and GDS, the hand-off views, the project's
-own scan shift, four-state, clock-pin and keep-out scripts, and the whole sign-off run. Three mutants
+own clock-pin, keep-out and SLVT scripts on the routed design, and the whole sign-off run. Three mutants
 survive that no pin-level test can show (doc/verification.rst, Mutants). The cell count is 7.5% short of
 the estimate of 50,000 with every unit at full size.
 
