@@ -60,3 +60,20 @@ SCAN_CHAINS = 8
 SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_$(call VT_TAG,$(PRIMARY_VT))
 SCAN_CELL_SIZES = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 SETUP_SLACK_MARGIN_PS = 0
+
+# clock tree
+export CTS_BUFFER = BUFx12_ASAP7_75t_$(call VT_TAG,$(PRIMARY_VT))
+export MIN_CLOCK_ROUTING_LAYER = M4
+export HOLD_SLACK_MARGIN_PS = 10
+export CHAN_CLK_TOLERANCE_PS = 25
+export CHAN_CLK_MAX_BUFFERS = 40
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# finish
+export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+  $(cell)_ASAP7_75t_$(call VT_TAG,$(vt))))
+export GDS_FILES = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+export GDS_ALLOW_EMPTY = fake.*|freq_synth
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
