@@ -14,8 +14,10 @@ The design is described in doc/specification.rst (the specification, with clocki
 ## Status
 
 The block is **not signed off**. The RTL is complete at full size and passes its testbench under `signoff`,
-and the design has been placed. The clock tree, routing, GDS and a whole sign-off run have not been made.
-The figures come from commit cc0e90b (runs/README.rst and runs/trial-place.rst).
+and the design has been placed. The clock tree and global route have run once, and detailed routing stops at
+a pin access fault in the synthesizer's LEF (its signal pins lie under its own M4 obstruction). No GDS and
+no whole sign-off run exist yet. The figures come from commits cc0e90b and 284d2f1 (runs/README.rst,
+runs/trial-place.rst and runs/trial-cts.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -32,13 +34,15 @@ The figures come from commit cc0e90b (runs/README.rst and runs/trial-place.rst).
 | SLVT share | at most 35% | 25% at synthesis (LAGS = 64) | trial-place-lags64 |
 | scan shift through every chain | all 8 chains | pass, chains of 759 and 760 flops | make check-scan on trial-place-lags96 |
 | no unknown control output after reset | none | pass, 457 cycles after release | make check-four-state |
-| chan_clk latency match | within 25 ps, SS and FF | not built | |
+| chan_clk latency match | within 25 ps, SS and FF | -5.5 ps at SS, +5.9 ps at FF | trial-cts |
+| setup at SS after the tree | 0 | -29.4 ps (skew 261 ps from the gated branch) | trial-cts |
 | static IR drop | 2% per rail | not run | |
 | routing, DRC, LVS, antennas | clean | not run | |
 
 Closed: the specification and the review table, the full RTL, the reference model and testbench, the
 synthesizer's views, the constraints in both modes, and the flow through placement with its checks.
-Open: the clock tree with the `chan_clk` branch, routing, fill and GDS, the hand-off views, the project's
+Open: the clock tree's skew and setup, the synthesizer LEF's pin access, detailed routing, fill and GDS,
+the hand-off views, the project's
 own clock-pin, keep-out and SLVT scripts on the routed design, and the whole sign-off run. Three mutants
 survive that no pin-level test can show (doc/verification.rst, Mutants). The cell count is 7.5% short of
 the estimate of 50,000 with every unit at full size.
@@ -62,6 +66,7 @@ placed database. It takes about 20 minutes.
 ## Build
 
     make place          # synthesis, floorplan, power grid and placement, checkpoints in build/mrc/
+    make cts route      # clock tree and routing (routing does not finish yet)
     make picture        # layout picture of the placed database
 
 `LAGS` is taken from the RTL's default; `make LAGS=64 BUILD_DIR=build/lags64` builds another size in a
