@@ -51,8 +51,9 @@ R11   serious  One feed point per 40 um bump at 2.08 W/mm2      Flip-chip bumps 
                gave about 2.4% drop against 2%.                 the strap under each 16 um pad.
 R12   serious  The synthesizer's LEF obstructed M8 and M9       VDDA and VSSA are M9 pin shapes, with the     signoff routing and lvs (not
                where its own supply straps run.                 obstruction cut around them.                  yet run), views QA script
-R13   minor    A delay line of cells tracks the tree at SS but  The ``chan_clk`` branch uses the tree's       clock-pin match script (not
-               not its wire delay at FF.                        buffer type and a routed length like the      yet written)
+R13   minor    A delay line of cells tracks the tree at SS but  The ``chan_clk`` branch uses the tree's       clock tree stage report at SS
+               not its wire delay at FF.                        buffer type and a routed length like the      and FF (runs/trial-cts.rst);
+                                                                                                              own script not yet written
                                                                 mean path, trimmed one corner at a time.
 ===== ======== ================================================ ============================================= ==============================
 
