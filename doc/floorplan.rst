@@ -50,7 +50,7 @@ Regions
 =================== =================================== ====================================================
 Region              x, y                                Contents
 =================== =================================== ====================================================
-synthesizer         0 to 55, 0 to 55                    ``u_synth`` at (5, 5) and its 5 um keep-out
+synthesizer         0 to 55, 0 to 55                    ``u_synth`` at (4.992, 4.992), 5 um keep-out
 west strip          0 to 15, 55 to top                  ``det_*`` and ``chan_clk`` pins, input registers
 alignment column    15 to 23.36, top - 100.8 to top     three buffers stacked and abutted, pins east
 correlator          23.36 to the lookup block, 97 up    funnels and correlator
@@ -67,13 +67,18 @@ Rows stop 1 um from every macro and are kept down to 5 um of width, so the west 
 channels and the channels in front of SRAM pins hold cells. Every row segment ends in a tap cell, so no
 cell lies more than 25 um from a tap. The keep-out is a hard placement blockage with no rows. While the grid is built it is obstructed on every
 layer, so no digital grid wire enters it. Signal routing reaches the synthesizer's pins on its east edge
-through the keep-out's east side.
+through the keep-out's east side. The synthesizer's LEF obstructs M1 to M8 over the whole macro, except an
+access window on M4 around each signal pin, 0.3 um deep from the east edge and one track above and below
+the pin. With the whole of M4 obstructed the router found no access point on any of its pins.
 
 Macros
 ------
 
 Every SRAM has its pins on one vertical edge, on the west edge in R0 and on the east edge in MY. No macro
-is turned by 90 degrees. Macros sit flush with the core edge, abut on their pinless sides, or keep channels
+is turned by 90 degrees. Every macro pin lies on M4 at 0.012 um plus a multiple of 0.048 um from the
+macro's origin, so each origin is put on a multiple of the M4 pitch (0.048 um) to bring the pins onto the
+router's tracks: downwards for macros hung from the top edge, upwards for those on the bottom edge. The
+table columns are stacked at 28.032 um, the next multiple of the pitch, which leaves 32 nm between tables. Macros sit flush with the core edge, abut on their pinless sides, or keep channels
 of at least 10 um. They obstruct M1 to M4, so signals cross them on M5 to M7.
 
 =================================== ================== ====== =================================================
@@ -91,7 +96,7 @@ Instances                           Macro              Orient Place
 ``u_history`` ``u_fifo``            fakeram7_2048x39   R0     history column, flush with the bottom edge, which
                                                               leaves 14 um above it and a channel of at least
                                                               10 um on its west side
-``u_synth``                         freq_synth         R0     (5, 5)
+``u_synth``                         freq_synth         R0     (4.992, 4.992)
 =================================== ================== ====== =================================================
 
 The lookup block stands 10 um west of the history, because the history's pins face that channel over the

@@ -83,13 +83,27 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Every macro's pins lie on M4 at 0.012 um + k x 0.048 um from its origin, so the origin goes on a multiple of
+# the M4 pitch to put the pins on the router's tracks: down for macros hung from the top edge, up for those
+# standing on the bottom edge.
+set m4_pitch 0.048
+proc on_m4_grid {y direction} {
+  set steps [expr {$y / $::m4_pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$steps * $::m4_pitch}]
+}
+proc m4_pitches {length} {
+  return [expr {ceil($length / $::m4_pitch - 1e-6) * $::m4_pitch}]
+}
+
 set pair_width [expr {2 * $bank_width + $channel}]
 set bank_row_end [expr {$keepout_x + 2 * $pair_width}]
 set history_x [expr {$width - $::env(EAST_STRIP_UM) - $history_width}]
 set history_y $margin
 set lookup_width [expr {4 * $table_width + 2 * $multiplier_channel}]
 set lookup_x [expr {$history_x - $channel - $lookup_width}]
-set lookup_y [expr {$height - $margin - 3 * $table_height}]
+set table_pitch [m4_pitches $table_height]
+set lookup_y [on_m4_grid [expr {$height - $margin - 3 * $table_pitch}] down]
 set calibration_x [expr {$lookup_x - $pair_width}]
 set calibration_y [expr {$lookup_y - $bank_height}]
 set align_x $::env(WEST_STRIP_UM)
@@ -110,9 +124,9 @@ foreach {name value minimum} $checks {
   }
 }
 
-proc place {inst x y orient} {
+proc place {inst x y orient {direction down}} {
   $inst setOrient $orient
-  $inst setLocation [um $x] [um $y]
+  $inst setLocation [um $x] [um [on_m4_grid $y $direction]]
   $inst setPlacementStatus FIRM
 }
 
@@ -120,7 +134,8 @@ place $synth $synth_x $synth_y R0
 
 # alignment column, reader 0 on top, pins east
 foreach inst $align_buffers index {0 1 2} {
-  place $inst $align_x [expr {$height - $margin - ($index + 1) * $buffer_height}] MY
+  set align_pitch [m4_pitches $buffer_height]
+  place $inst $align_x [expr {$height - $margin - ($index + 1) * $align_pitch}] MY
 }
 
 # lookup block: one column per lane, readers 0 to 2 from the top, lane pairs facing their multiplier channel
@@ -133,7 +148,7 @@ foreach inst $tables {
   if {![regexp {reader\D*(\d+).*lane\D*(\d+)} [$inst getName] -> reader lane]} {
     error "floorplan: no reader and lane index in [$inst getName]"
   }
-  place $inst [lindex $column_x $lane] [expr {$height - $margin - ($reader + 1) * $table_height}] [lindex $column_orient $lane]
+  place $inst [lindex $column_x $lane] [expr {$lookup_y + (2 - $reader) * $table_pitch}] [lindex $column_orient $lane]
 }
 
 # histogram banks: readers 0 and 1 on the south edge, reader 2 under the lookup block
@@ -144,18 +159,20 @@ foreach inst $banks {
   if {$reader < 2} {
     set x [expr {$keepout_x + $reader * $pair_width}]
     set y $margin
+    set direction up
   } else {
     set x $calibration_x
     set y $calibration_y
+    set direction down
   }
   if {$bank == 0} {
-    place $inst $x $y MY
+    place $inst $x $y MY $direction
   } else {
-    place $inst [expr {$x + $bank_width + $channel}] $y R0
+    place $inst [expr {$x + $bank_width + $channel}] $y R0 $direction
   }
 }
 
-place $history $history_x $history_y R0
+place $history $history_x $history_y R0 up
 
 # synthesizer keep-out: no rows, a hard blockage
 odb::dbBlockage_create $block 0 0 [um $keepout_x] [um $keepout_y]

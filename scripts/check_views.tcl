@@ -160,8 +160,26 @@ foreach supply {VDDA VSSA} {
   }
 }
 
-# obstructions
+# obstructions: M1 to M3 and M5 to M8 over the whole macro; M4 over the whole macro but for an access window
+# at the east edge around each signal pin, at most 0.3 um deep and one track beyond the pin on each side
 set covered {}
+set m4_boxes {}
+set pin_windows {}
+set window_depth [expr {round(0.3 * $units)}]
+set track [expr {$track_pitch}]
+foreach term [$master getMTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        lappend pin_windows [list [expr {$width - $window_depth}] [expr {[$box yMin] - $track}] $width \
+          [expr {[$box yMax] + $track}] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$term getName]]
+      }
+    }
+  }
+}
 foreach box [$master getObstructions] {
   set layer [[$box getTechLayer] getName]
   if {$layer eq "M9"} {
@@ -170,14 +188,62 @@ foreach box [$master getObstructions] {
         fail "the M9 obstruction touches a supply pin at x [expr {[$pin xMin] / double($units)}]"
       }
     }
+  } elseif {$layer eq "M4"} {
+    lappend m4_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } elseif {[$box xMin] == 0 && [$box yMin] == 0 && [$box xMax] == $width && [$box yMax] == $height} {
     lappend covered $layer
   }
 }
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+foreach layer {M1 M2 M3 M5 M6 M7 M8} {
   if {$layer ni $covered} {
     fail "$layer is not obstructed over the whole macro"
   }
+}
+# M4: no obstruction within one spacing of a pin, and every part of the macro outside the windows covered,
+# judged exactly on the grid that the edges of all boxes and windows make
+set spacing [[$tech findLayer M4] getSpacing]
+foreach window $pin_windows {
+  lassign $window - - - - pin_x0 pin_y0 pin_x1 pin_y1 name
+  foreach box $m4_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $pin_x1 + $spacing && $pin_x0 - $spacing < $x1 && $y0 < $pin_y1 + $spacing && $pin_y0 - $spacing < $y1} {
+      fail "an M4 obstruction lies within [expr {$spacing / double($units)}] um of pin $name"
+    }
+  }
+}
+set xs [list 0 $width]
+set ys [list 0 $height]
+foreach box [concat $m4_boxes $pin_windows] {
+  lassign $box x0 y0 x1 y1
+  lappend xs [expr {max(0, min($width, $x0))}] [expr {max(0, min($width, $x1))}]
+  lappend ys [expr {max(0, min($height, $y0))}] [expr {max(0, min($height, $y1))}]
+}
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+set holes 0
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+  set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+    set inside 0
+    foreach box [concat $m4_boxes $pin_windows] {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      incr holes
+      if {$holes <= 5} {
+        fail [format "M4 is open at (%.3f, %.3f) um, outside every pin's access window" \
+          [expr {$x / $units}] [expr {$y / $units}]]
+      }
+    }
+  }
+}
+if {[llength $m4_boxes] == 0} {
+  fail "M4 has no obstruction"
 }
 set free [expr {$width * $height}]
 foreach box [$master getObstructions] {

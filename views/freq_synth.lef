@@ -130,7 +130,20 @@ MACRO freq_synth
     LAYER M3 ;
       RECT 0.000 0.000 45.000 45.000 ;
     LAYER M4 ;
-      RECT 0.000 0.000 45.000 45.000 ;
+      RECT 0.000 0.000 44.700 45.000 ;
+      RECT 44.700 0.000 45.000 1.968 ;
+      RECT 44.700 2.088 45.000 3.408 ;
+      RECT 44.700 3.528 45.000 4.848 ;
+      RECT 44.700 4.968 45.000 6.288 ;
+      RECT 44.700 6.408 45.000 7.728 ;
+      RECT 44.700 7.848 45.000 9.168 ;
+      RECT 44.700 9.288 45.000 10.608 ;
+      RECT 44.700 10.728 45.000 12.048 ;
+      RECT 44.700 12.168 45.000 13.488 ;
+      RECT 44.700 13.608 45.000 14.928 ;
+      RECT 44.700 15.048 45.000 16.368 ;
+      RECT 44.700 16.488 45.000 19.248 ;
+      RECT 44.700 19.368 45.000 45.000 ;
     LAYER M5 ;
       RECT 0.000 0.000 45.000 45.000 ;
     LAYER M6 ;
