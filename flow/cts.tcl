@@ -54,6 +54,7 @@ foreach iterm [$root_net getITerms] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the root"
 
+
 # chan_clk branch
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 lassign [$mux getLocation] mux_x mux_y
@@ -102,31 +103,148 @@ proc build_branch {count} {
 # (signal 11 in dbBTerm::getBBox), so it is left out with -no_insertion_delay.
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 
-# the tree's buffers from the root down to the first cell that is no buffer
+# the tree's buffers under a net, and the buffers whose output drives no other buffer (the leaves)
+proc buffer_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]
+        && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
 proc tree_leaves {net} {
   set leaves {}
-  set other 0
+  foreach buffer [buffer_loads $net] {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    if {[llength [buffer_loads $output]]} {
+      set leaves [concat $leaves [tree_leaves $output]]
+    } else {
+      lappend leaves $buffer
+    }
+  }
+  return $leaves
+}
+
+# the names of the cells that the tree under a net clocks
+proc tree_sinks {net} {
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     set inst [$iterm getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      set other 1
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      set leaves [concat $leaves [tree_leaves $output]]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[[$inst findITerm Y] getNet] ne "NULL"} {
+        set sinks [concat $sinks [tree_sinks [[$inst findITerm Y] getNet]]]
+      }
+    } else {
+      lappend sinks [$inst getName]
     }
   }
-  set driver [$net getFirstOutput]
-  if {$other && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    lappend leaves [$driver getInst]
-  }
-  return $leaves
+  return $sinks
 }
+
+# the nets from a net down to a leaf, taking at each level the buffer nearest to a point
+proc tree_path {net x y} {
+  set path [list $net]
+  while {[llength [set loads [buffer_loads $net]]]} {
+    set nearest {}
+    set shortest {}
+    foreach buffer $loads {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$shortest eq "" || $distance < $shortest} {
+        set shortest $distance
+        set nearest $buffer
+      }
+    }
+    set net [[$nearest findITerm Y] getNet]
+    lappend path $net
+  }
+  return $path
+}
+
+# mean insertion, in ps, of the registers named in a set less that of the others, at each corner
+proc group_offset {names} {
+  estimate_parasitics -placement
+  set inside [dict create]
+  set outside [dict create]
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    set name [string map {\\ ""} [sta::get_full_name [$pin instance]]]
+    dict for {corner time} $corners {
+      if {[dict exists $names $name]} {
+        dict lappend inside $corner $time
+      } else {
+        dict lappend outside $corner $time
+      }
+    }
+  }
+  set offsets {}
+  foreach corner {ss ff} {
+    if {![dict exists $inside $corner] || ![dict exists $outside $corner]} {
+      error "cts: no clocked registers on one side of a clock gate at $corner ([dict size $names] gated names,\
+        [llength [dict keys $inside]] and [llength [dict keys $outside]] corners inside and outside)"
+    }
+    set a [dict get $inside $corner]
+    set b [dict get $outside $corner]
+    lappend offsets [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$a] / [llength $a] - [tcl::mathop::+ {*}$b] / [llength $b]}]]
+  }
+  return $offsets
+}
+
+# The tree builder makes each clock gate a sink of the register tree, with a tree of its own behind it, so
+# its registers come about 250 ps late at SS. Each gate is moved up the register tree, along the path towards
+# it, to the level that puts its registers' mean insertion nearest to the others'.
+set gate_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gate_pins [$inst findITerm CLK]
+  }
+}
+set handle [open $reports/cts_gates.txt w]
+foreach iterm $gate_pins {
+  $iterm disconnect
+  set gate [$iterm getInst]
+  set gated [dict create]
+  foreach name [tree_sinks [[$gate findITerm GCLK] getNet]] {
+    dict set gated [string map {\\ ""} $name] 1
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set best {}
+  set best_error {}
+  set level 0
+  foreach net [tree_path $root_net $gate_x $gate_y] {
+    $iterm connect $net
+    lassign [group_offset $gated] ss_offset ff_offset
+    set line [format "cts: gate %s on %s (level %d): gated registers %+.1f ps at ss, %+.1f ps at ff" \
+      [$gate getName] [$net getName] $level $ss_offset $ff_offset]
+    puts $line
+    puts $handle $line
+    set worst [expr {max(abs($ss_offset), abs($ff_offset))}]
+    if {$best_error eq "" || $worst < $best_error} {
+      set best $net
+      set best_error $worst
+    }
+    $iterm disconnect
+    incr level
+  }
+  $iterm connect $best
+  set line [format "cts: gate %s (%d registers) hung on %s, %.1f ps off at worst" [$gate getName] [dict size $gated] \
+    [$best getName] $best_error]
+  puts $line
+  puts $handle $line
+}
+close $handle
 
 set leaves [tree_leaves $root_net]
 if {![llength $leaves]} {
