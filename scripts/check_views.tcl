@@ -160,13 +160,14 @@ foreach supply {VDDA VSSA} {
   }
 }
 
-# obstructions: M1 to M3 and M5 to M8 over the whole macro; M4 over the whole macro but for an access window
-# at the east edge around each signal pin, at most 0.3 um deep and one track beyond the pin on each side
-set covered {}
-set m4_boxes {}
-set pin_windows {}
+# obstructions: M1 to M3 and M6 to M8 over the whole macro; M4 and M5 over the whole macro but for an access
+# window at the east edge around each signal pin, at most 0.3 um deep, reaching 0.096 um (M4) or 0.2 um (M5)
+# beyond the pin. With M4 and M5 whole the router finds no access point, and M4 obstructions nearer than the
+# wide-metal spacing (0.072 um) leave spacing faults at the pins.
 set window_depth [expr {round(0.3 * $units)}]
-set track [expr {$track_pitch}]
+set window_reach [dict create M4 [expr {round(0.096 * $units)}] M5 [expr {round(0.2 * $units)}]]
+set pin_spacing [expr {round(0.072 * $units)}]
+set pin_boxes {}
 foreach term [$master getMTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
     continue
@@ -174,12 +175,13 @@ foreach term [$master getMTerms] {
   foreach pin [$term getMPins] {
     foreach box [$pin getGeometry] {
       if {[[$box getTechLayer] getName] eq "M4"} {
-        lappend pin_windows [list [expr {$width - $window_depth}] [expr {[$box yMin] - $track}] $width \
-          [expr {[$box yMax] + $track}] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$term getName]]
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$term getName]]
       }
     }
   }
 }
+set covered {}
+set windowed_boxes [dict create M4 {} M5 {}]
 foreach box [$master getObstructions] {
   set layer [[$box getTechLayer] getName]
   if {$layer eq "M9"} {
@@ -188,62 +190,72 @@ foreach box [$master getObstructions] {
         fail "the M9 obstruction touches a supply pin at x [expr {[$pin xMin] / double($units)}]"
       }
     }
-  } elseif {$layer eq "M4"} {
-    lappend m4_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } elseif {[dict exists $windowed_boxes $layer]} {
+    dict lappend windowed_boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } elseif {[$box xMin] == 0 && [$box yMin] == 0 && [$box xMax] == $width && [$box yMax] == $height} {
     lappend covered $layer
   }
 }
-foreach layer {M1 M2 M3 M5 M6 M7 M8} {
+foreach layer {M1 M2 M3 M6 M7 M8} {
   if {$layer ni $covered} {
     fail "$layer is not obstructed over the whole macro"
   }
 }
-# M4: no obstruction within one spacing of a pin, and every part of the macro outside the windows covered,
-# judged exactly on the grid that the edges of all boxes and windows make
-set spacing [[$tech findLayer M4] getSpacing]
-foreach window $pin_windows {
-  lassign $window - - - - pin_x0 pin_y0 pin_x1 pin_y1 name
-  foreach box $m4_boxes {
+
+# no M4 obstruction within the wide-metal spacing of a pin
+foreach pin $pin_boxes {
+  lassign $pin pin_x0 pin_y0 pin_x1 pin_y1 name
+  foreach box [dict get $windowed_boxes M4] {
     lassign $box x0 y0 x1 y1
-    if {$x0 < $pin_x1 + $spacing && $pin_x0 - $spacing < $x1 && $y0 < $pin_y1 + $spacing && $pin_y0 - $spacing < $y1} {
-      fail "an M4 obstruction lies within [expr {$spacing / double($units)}] um of pin $name"
+    if {$x0 < $pin_x1 + $pin_spacing && $pin_x0 - $pin_spacing < $x1 && $y0 < $pin_y1 + $pin_spacing && $pin_y0 - $pin_spacing < $y1} {
+      fail "an M4 obstruction lies within [expr {$pin_spacing / double($units)}] um of pin $name"
     }
   }
 }
-set xs [list 0 $width]
-set ys [list 0 $height]
-foreach box [concat $m4_boxes $pin_windows] {
-  lassign $box x0 y0 x1 y1
-  lappend xs [expr {max(0, min($width, $x0))}] [expr {max(0, min($width, $x1))}]
-  lappend ys [expr {max(0, min($height, $y0))}] [expr {max(0, min($height, $y1))}]
-}
-set xs [lsort -integer -unique $xs]
-set ys [lsort -integer -unique $ys]
-set holes 0
-for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-  set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
-  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-    set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
-    set inside 0
-    foreach box [concat $m4_boxes $pin_windows] {
-      lassign $box x0 y0 x1 y1
-      if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
-        set inside 1
-        break
+
+# every part of M4 and M5 outside the windows covered, judged exactly on the grid of all box and window edges
+foreach layer {M4 M5} {
+  set boxes [dict get $windowed_boxes $layer]
+  if {![llength $boxes]} {
+    fail "$layer has no obstruction"
+    continue
+  }
+  set reach [dict get $window_reach $layer]
+  set windows [lmap pin $pin_boxes {
+    lassign $pin - y0 - y1
+    list [expr {$width - $window_depth}] [expr {$y0 - $reach}] $width [expr {$y1 + $reach}]
+  }]
+  set xs [list 0 $width]
+  set ys [list 0 $height]
+  foreach box [concat $boxes $windows] {
+    lassign $box x0 y0 x1 y1
+    lappend xs [expr {max(0, min($width, $x0))}] [expr {max(0, min($width, $x1))}]
+    lappend ys [expr {max(0, min($height, $y0))}] [expr {max(0, min($height, $y1))}]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set holes 0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+      set inside 0
+      foreach box [concat $boxes $windows] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
+          set inside 1
+          break
+        }
       }
-    }
-    if {!$inside} {
-      incr holes
-      if {$holes <= 5} {
-        fail [format "M4 is open at (%.3f, %.3f) um, outside every pin's access window" \
-          [expr {$x / $units}] [expr {$y / $units}]]
+      if {!$inside} {
+        incr holes
+        if {$holes <= 5} {
+          fail [format "%s is open at (%.3f, %.3f) um, outside every pin's access window" $layer \
+            [expr {$x / $units}] [expr {$y / $units}]]
+        }
       }
     }
   }
-}
-if {[llength $m4_boxes] == 0} {
-  fail "M4 has no obstruction"
 }
 set free [expr {$width * $height}]
 foreach box [$master getObstructions] {

@@ -131,21 +131,34 @@ MACRO freq_synth
       RECT 0.000 0.000 45.000 45.000 ;
     LAYER M4 ;
       RECT 0.000 0.000 44.700 45.000 ;
-      RECT 44.700 0.000 45.000 1.968 ;
-      RECT 44.700 2.088 45.000 3.408 ;
-      RECT 44.700 3.528 45.000 4.848 ;
-      RECT 44.700 4.968 45.000 6.288 ;
-      RECT 44.700 6.408 45.000 7.728 ;
-      RECT 44.700 7.848 45.000 9.168 ;
-      RECT 44.700 9.288 45.000 10.608 ;
-      RECT 44.700 10.728 45.000 12.048 ;
-      RECT 44.700 12.168 45.000 13.488 ;
-      RECT 44.700 13.608 45.000 14.928 ;
-      RECT 44.700 15.048 45.000 16.368 ;
-      RECT 44.700 16.488 45.000 19.248 ;
-      RECT 44.700 19.368 45.000 45.000 ;
+      RECT 44.700 0.000 45.000 1.920 ;
+      RECT 44.700 2.136 45.000 3.360 ;
+      RECT 44.700 3.576 45.000 4.800 ;
+      RECT 44.700 5.016 45.000 6.240 ;
+      RECT 44.700 6.456 45.000 7.680 ;
+      RECT 44.700 7.896 45.000 9.120 ;
+      RECT 44.700 9.336 45.000 10.560 ;
+      RECT 44.700 10.776 45.000 12.000 ;
+      RECT 44.700 12.216 45.000 13.440 ;
+      RECT 44.700 13.656 45.000 14.880 ;
+      RECT 44.700 15.096 45.000 16.320 ;
+      RECT 44.700 16.536 45.000 19.200 ;
+      RECT 44.700 19.416 45.000 45.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 45.000 45.000 ;
+      RECT 0.000 0.000 44.700 45.000 ;
+      RECT 44.700 0.000 45.000 1.816 ;
+      RECT 44.700 2.240 45.000 3.256 ;
+      RECT 44.700 3.680 45.000 4.696 ;
+      RECT 44.700 5.120 45.000 6.136 ;
+      RECT 44.700 6.560 45.000 7.576 ;
+      RECT 44.700 8.000 45.000 9.016 ;
+      RECT 44.700 9.440 45.000 10.456 ;
+      RECT 44.700 10.880 45.000 11.896 ;
+      RECT 44.700 12.320 45.000 13.336 ;
+      RECT 44.700 13.760 45.000 14.776 ;
+      RECT 44.700 15.200 45.000 16.216 ;
+      RECT 44.700 16.640 45.000 19.096 ;
+      RECT 44.700 19.520 45.000 45.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 45.000 45.000 ;
     LAYER M7 ;
