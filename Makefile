@@ -78,7 +78,7 @@ finish_PREVIOUS = route
 finish_INPUTS = flow/finish.tcl $(COMMON_INPUTS)
 $(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_SCRIPT = flow/$(s).tcl)$(eval $(s)_OUTPUT = $(BUILD_DIR)/$(s).odb))
 
-.PHONY: picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
+.PHONY: signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
 
 all: place
 
@@ -156,4 +156,27 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/mrc.toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
 
+# the whole sign-off: GDS and views from the checkpoints, the command in both modes, then the own checks on
+# the routed design; every check runs, and the target fails if any of them failed
+SIGNOFF_OUT ?= build/signoff/mrc
+OWN_CHECKS = check-views check-final-floorplan check-keepout check-clock-pin check-cells check-scan check-four-state
+signoff: finish views
+	@status=0; \
+	signoff run signoff/mrc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) \
+	  > $(LOG_DIR)/signoff.log 2>&1 || status=1; \
+	tail -3 $(LOG_DIR)/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb SCAN_CHECK_DB=$(BUILD_DIR)/final.odb \
+	    > $(LOG_DIR)/$$check.log 2>&1 && echo "signoff: $$check passed" || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+check-views:
+	@mkdir -p $(LOG_DIR); $(call openroad_command,scripts/check_views.tcl) 2>&1 | tee $(LOG_DIR)/check_views.log | grep -E '^(FAIL|VIEWS)'; \
+	  grep -q '^VIEWS PASS' $(LOG_DIR)/check_views.log
+
+check-final-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/final.odb
+
 include scripts/checks.mk
+include flow/views.mk

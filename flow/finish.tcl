@@ -9,6 +9,38 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# synthesizer supplies: its bumps land on the M9 pin bars, which are drawn as the nets' stripes and made the
+# block's VDDA and VSSA pins
+set synth [$block findInst u_synth]
+if {[$synth getOrient] ne "R0"} {
+  error "finish: u_synth is not in R0"
+}
+lassign [$synth getOrigin] origin_x origin_y
+foreach {name type} {VDDA POWER VSSA GROUND} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "finish: no net $name"
+  }
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType INOUT
+  $bterm setSigType $type
+  $bterm setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach mpin [[[$synth getMaster] findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      set x0 [expr {$origin_x + [$box xMin]}]
+      set y0 [expr {$origin_y + [$box yMin]}]
+      set x1 [expr {$origin_x + [$box xMax]}]
+      set y1 [expr {$origin_y + [$box yMax]}]
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
 # database, layout and netlist
 save_stage final
 write_def $build/final.def

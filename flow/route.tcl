@@ -1,8 +1,24 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage cts
+
+# slow corner for setup, fast corner for hold
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+define_corners ss ff
+foreach lib [concat $::env(SS_LIBS) $::env(SRAM_LIBS) $::env(SYNTH_VIEW_SS)] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FF_LIBS) $::env(SRAM_LIBS) $::env(SYNTH_VIEW_FF)] {
+  read_liberty -corner ff $lib
+}
+read_db $build/cts.odb
+set_parasitic_estimates
+read_constraints
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -12,6 +28,23 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
+
+# repair against the global routes; the cells that it adds or moves are routed again incrementally, and the
+# trimmed chan_clk branch is left as the tree stage built it
+foreach inst [$block getInsts] {
+  if {[string match chan_clk_branch_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repaired
 
 # antennas
 # The kit has neither antenna rules nor a diode cell, so repair runs only where the check finds a violation.

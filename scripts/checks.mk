@@ -10,3 +10,30 @@ check-scan:
 
 check-four-state:
 	scripts/four_state_sim.sh $(CHECKS_DIR)/four_state
+
+# keep-out, clock pin and cell checks on the routed design, by default the finished database
+.PHONY: check-keepout check-clock-pin check-cells
+ROUTED_CHECK_DB := $(if $(filter file,$(origin CHECK_DB)),$(BUILD_DIR)/final.odb,$(CHECK_DB))
+check_command = CHECK_DB=$(ROUTED_CHECK_DB) THREADS=$(CHECK_THREADS) $(OPENROAD) -exit -no_init -no_splash \
+  -threads $(CHECK_THREADS) $(1)
+check_filter = sed -E '/^\[INFO|^OpenROAD|^Features|^This program|^license|^\s*$$/d'
+
+# A script that stops on an error prints no verdict, so the last line is checked as well as the exit code.
+define run_check
+$(call check_command,$(2)) > $(LOG_DIR)/$(1).log 2>&1; code=$$?; $(check_filter) $(LOG_DIR)/$(1).log; \
+if [ $$code -ne 0 ] || [ "$$(tail -1 $(LOG_DIR)/$(1).log)" != "$(3) PASS" ]; then \
+  [ "$$(tail -1 $(LOG_DIR)/$(1).log)" = "$(3) FAIL" ] || echo "$(3) FAIL"; false; fi
+endef
+
+check-keepout:
+	@mkdir -p $(LOG_DIR); $(call run_check,check_keepout,scripts/check_keepout.tcl,KEEPOUT)
+
+check-cells:
+	@mkdir -p $(LOG_DIR); $(call run_check,check_cells,scripts/check_cells.tcl,CELLS)
+
+check-clock-pin: libs
+	@mkdir -p $(LOG_DIR); status=0; \
+	for corner in ss ff; do \
+	  export CHECK_CORNER=$$corner; { $(call run_check,check_clock_pin_$$corner,scripts/check_clock_pin.tcl,CLOCK_PIN); } || status=1; \
+	done; \
+	[ $$status -eq 0 ] && echo "CLOCK_PIN PASS" || { echo "CLOCK_PIN FAIL"; exit 1; }

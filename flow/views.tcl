@@ -1,0 +1,234 @@
+source flow/common.tcl
+set views $::env(HANDOFF_DIR)
+file mkdir $views
+
+proc liberty_pins {cell} {
+  set pins {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_bus]} {
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        lappend pins [[$members next] name]
+      }
+      $members finish
+    } else {
+      lappend pins [$port name]
+    }
+  }
+  $iterator finish
+  return [lsort $pins]
+}
+
+if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
+  # the block's abstract
+  foreach lef [concat $::env(CELL_LEFS) $views/$top.lef] {
+    read_lef $lef
+  }
+  set master [[ord::get_db] findMaster $top]
+  if {$master eq "NULL"} {
+    error "views: $views/$top.lef has no macro $top"
+  }
+  set signals {}
+  set supplies {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supplies [$mterm getName]
+      continue
+    }
+    lappend signals [$mterm getName]
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getName] ne "chan_clk"} {
+      lappend outputs [$mterm getName]
+    }
+  }
+  set signals [lsort $signals]
+
+  # the corners' models side by side, as the top reads them: the abstract's pins, and an arc from chan_clk
+  # to every output
+  set corners $::env(VIEW_CHECK_CORNERS)
+  define_corners {*}$corners
+  foreach corner $corners {
+    set name ${top}_[string tolower $corner]
+    read_liberty -corner $corner $views/$name.lib
+    set cell [get_lib_cells $name/$top]
+    set pins [lmap pin [liberty_pins $cell] {if {$pin in $supplies} continue; set pin}]
+    if {$pins ne $signals} {
+      error "views: $name.lib has the signal pins $pins, $top.lef the signal pins $signals"
+    }
+    set clocked {}
+    foreach arcs [$cell timing_arc_sets] {
+      if {[[$arcs to] name] eq "chan_clk"} {
+        error "views: $name.lib has an arc to chan_clk"
+      }
+      if {[$arcs role] eq "Reg Clk to Q" && [[$arcs from] name] eq "chan_clk"} {
+        lappend clocked [[$arcs to] name]
+      }
+    }
+    set unclocked [lmap output $outputs {if {$output in $clocked} continue; set output}]
+    if {[llength $unclocked]} {
+      error "views: $name.lib has no arc from chan_clk to [join $unclocked {, }]"
+    }
+    puts "views: $name.lib has the [llength $pins] signal pins of $top.lef and arcs from chan_clk to all [llength $outputs] outputs"
+  }
+
+  # one instance of the block, clocked at its chan_clk pin
+  set netlist $build/views_check.v
+  set handle [open $netlist w]
+  puts $handle "module views_check (chan_clk, llr_valid);"
+  puts $handle "  output chan_clk;"
+  puts $handle "  output llr_valid;"
+  puts $handle "  $top u_block (.chan_clk(chan_clk), .llr_valid(llr_valid));"
+  puts $handle "endmodule"
+  close $handle
+  read_verilog $netlist
+  link_design views_check
+  create_clock -name chan_clk -period $::env(CLOCK_PERIOD_PS) [get_pins u_block/chan_clk]
+  set_load 10 [get_ports llr_valid]
+  set_output_delay 0 -clock chan_clk [get_ports llr_valid]
+
+  # the clock-to-output delay must fall from corner to corner
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin [get_ports llr_valid]] vertices] 0]
+  set delay {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    dict set delay [lindex [$path tag] 1] [sta::time_sta_ui [$path arrival]]
+  }
+  $paths finish
+  set previous ""
+  foreach corner $corners {
+    if {![dict exists $delay $corner]} {
+      error "views: no clock-to-output delay of llr_valid at $corner"
+    }
+    puts [format "views: llr_valid rises %.1f ps after chan_clk at %s" [dict get $delay $corner] $corner]
+    if {$previous ne "" && [dict get $delay $corner] >= [dict get $delay $previous]} {
+      error "views: llr_valid is not faster at $corner than at $previous"
+    }
+    set previous $corner
+  }
+} else {
+  set corner $::env(VIEW_CORNER)
+  set name ${top}_[string tolower $corner]
+
+  # the corner's libraries alone
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(${corner}_LIBS) $::env(SRAM_LIBS) $::env(SYNTH_VIEW_$corner)] {
+    read_liberty $lib
+  }
+  read_db $build/final.odb
+  set block [ord::get_db_block]
+
+  # parasitics
+  if {[info exists ::env(VIEW_ESTIMATED_PARASITICS)] && $::env(VIEW_ESTIMATED_PARASITICS)} {
+    # placement estimate, only to try the views on a database that is not routed yet
+    set_parasitic_estimates
+    estimate_parasitics -placement -spef_file $views/$name.spef
+  } else {
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+      }
+    }
+    if {$unrouted} {
+      error "views: $unrouted nets of $build/final.odb have no routing"
+    }
+
+    # the extractor leaves its own files in the working folder
+    set here [pwd]
+    cd $views
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    cd $here
+    write_spef $views/$name.spef
+    read_spef $views/$name.spef
+  }
+
+  # Constraints are read from a copy without set_driving_cell, because write_timing_model would count the
+  # input drive into the input arcs, where the top counts it again. The integration SDC gets the drive back.
+  set copies $build/views_constraints
+  file mkdir $copies
+  set drive {}
+  foreach file [glob constraints/*] {
+    set handle [open $file]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    set kept {}
+    foreach line $lines {
+      if {[regexp {^\s*set_driving_cell\s} $line]} {
+        lappend drive $line
+      } else {
+        lappend kept [string map [list "source constraints/" "source $copies/"] $line]
+      }
+    }
+    set handle [open $copies/[file tail $file] w]
+    puts $handle [join $kept \n]
+    close $handle
+  }
+  set ::clock_tree_built 1
+  source $copies/[file tail $::env(FUNC_SDC)]
+
+  write_sdc -no_timestamp $copies/$name.sdc
+  set handle [open $copies/$name.sdc]
+  set written [read $handle]
+  close $handle
+  if {[string match "*set_driving_cell*" $written]} {
+    error "views: an input drive is left in $copies/$name.sdc"
+  }
+  if {$corner eq "SS"} {
+    set handle [open $views/$top.sdc w]
+    puts $handle $written
+    puts $handle [join $drive \n]
+    close $handle
+  }
+
+  # write_timing_model relates arcs only to clocks that start on a port, and clk starts on the synthesizer's
+  # pin. The chan_clk pin is made a second source of clk, and the wire from the synthesizer is given minus
+  # the branch latency, so that every arc counts from the edge that the neighbours see at chan_clk. The
+  # model is written at nominal delay in any case, so the derates are dropped before the branch is measured.
+  unset_timing_derate
+  delete_generated_clock [get_clocks chan_clk]
+  unset_output_delay [get_ports chan_clk]
+  set clock [get_clocks clk]
+  set source [$clock sources]
+  set loads [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"]
+  sta::worst_slack_cmd max
+  set port_vertex [lindex [[sta::get_port_pin [get_ports chan_clk]] vertices] 0]
+  foreach load $loads {
+    set load_vertex [lindex [$load vertices] 0]
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set wire [[sta::vertex_worst_arrival_path_rf $load_vertex $edge $side] arrival]
+        set branch [[sta::vertex_worst_arrival_path_rf $port_vertex $edge $side] arrival]
+        set_assigned_delay -net -$edge -$side -from $source -to $load [sta::time_sta_ui [expr {$wire - $branch}]]
+      }
+    }
+  }
+  set period [sta::time_sta_ui [$clock period]]
+  set waveform [lmap time [$clock waveform] {sta::time_sta_ui $time}]
+  create_clock -name clk -period $period -waveform $waveform [concat $source [get_ports chan_clk]]
+  set_propagated_clock [get_clocks clk]
+  puts [format "views: clk reaches its registers %.1f ps after chan_clk on average at %s" [mean_clock_arrival clk] $corner]
+
+  write_timing_model -library_name $name $views/$name.lib
+
+  # As a source of clk, the chan_clk pin gets arcs to itself, which the model must not keep.
+  set handle [open $views/$name.lib]
+  set model [read $handle]
+  close $handle
+  set start [string first "    pin(\"chan_clk\") \{\n" $model]
+  set end [string first "\n    \}\n" $model $start]
+  set arcs [string first "      timing() \{" $model $start]
+  if {$start < 0 || $arcs < 0 || $arcs > $end} {
+    error "views: no arcs on chan_clk in $name.lib"
+  }
+  set handle [open $views/$name.lib w]
+  puts -nonewline $handle [string replace $model $arcs $end]
+  close $handle
+}
