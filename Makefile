@@ -153,6 +153,7 @@ openroad-script:
 SIGNOFF_CORES ?= 8
 ci:
 	signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/mrc.toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
 
