@@ -78,7 +78,7 @@ finish_PREVIOUS = route
 finish_INPUTS = flow/finish.tcl $(COMMON_INPUTS)
 $(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_SCRIPT = flow/$(s).tcl)$(eval $(s)_OUTPUT = $(BUILD_DIR)/$(s).odb))
 
-.PHONY: signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
+.PHONY: gds-picture signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
 
 all: place
 
@@ -140,6 +140,13 @@ picture:
 	PICTURE_BOXES=$(BUILD_DIR)/picture.boxes $(call openroad_command,scripts/layout_boxes.tcl) > $(LOG_DIR)/picture.log 2>&1
 	PICTURE_BOXES=$(BUILD_DIR)/picture.boxes PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r scripts/layout_picture.py
 	@echo "picture: $(PICTURE_PNG) from $(CHECK_DB)"
+
+# layout picture of the GDS: M3 to M7, the synthesizer's M9 bars and the cell outlines
+GDS_PICTURE_PNG ?= $(BUILD_DIR)/final.png
+gds-picture:
+	PICTURE_GDS=$(BUILD_DIR)/final.gds PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  PICTURE_SHOWN="30 40 50 60 70 100 235" PICTURE_PNG=$(GDS_PICTURE_PNG) klayout -zz -r scripts/gds_picture.py
+	@echo "gds-picture: $(GDS_PICTURE_PNG)"
 
 clean-stamps:
 	rm -rf $(STAMP_DIR)

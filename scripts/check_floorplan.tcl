@@ -69,9 +69,12 @@ if {$synth eq "NULL" || $keepout eq ""} {
 } else {
   set box [$synth getBBox]
   set margin $::env(KEEPOUT_UM)
-  set inside [expr {[microns [$box xMin]] >= $margin - 1e-3 && [microns [$box yMin]] >= $margin - 1e-3 && \
-    abs([microns [$keepout xMax]] - [microns [$box xMax]] - $margin) < 1e-3 && \
-    abs([microns [$keepout yMax]] - [microns [$box yMax]] - $margin) < 1e-3}]
+  set pitch 0.048
+  set inside [expr {[microns [$box xMin]] >= $margin - $pitch && [microns [$box yMin]] >= $margin - $pitch && \
+    [microns [$keepout xMax]] - [microns [$box xMax]] >= $margin - 1e-3 && \
+    [microns [$keepout xMax]] - [microns [$box xMax]] < $margin + $pitch && \
+    [microns [$keepout yMax]] - [microns [$box yMax]] >= $margin - 1e-3 && \
+    [microns [$keepout yMax]] - [microns [$box yMax]] < $margin + $pitch}]
   result synthesizer $inside [format "u_synth at %.3f %.3f %s, keep-out to %.3f %.3f" [microns [$box xMin]] \
     [microns [$box yMin]] [$synth getOrient] [microns [$keepout xMax]] [microns [$keepout yMax]]]
   set intruders {}
@@ -178,14 +181,16 @@ result orientation [expr {[llength $turned] == 0}] "[llength $macros] SRAMs in R
 proc pin_edge {inst} {
   return [expr {[$inst getOrient] eq "R0" ? "west" : "east"}]
 }
+# Macro origins go on the M4 pitch and tables stack 32 nm apart, so a gap under 0.1 um counts as flush.
 set channel $::env(MACRO_CHANNEL_UM)
+set flush 0.1
 set spacing {}
 foreach a $macros {
   set box_a [$a getBBox]
   foreach gap [list [expr {[$box_a xMin] - [$core xMin]}] [expr {[$box_a yMin] - [$core yMin]}] \
       [expr {[$core xMax] - [$box_a xMax]}] [expr {[$core yMax] - [$box_a yMax]}]] {
     set gap [microns $gap]
-    if {$gap > 1e-3 && $gap < $channel - 1e-3} {
+    if {$gap >= $flush && $gap < $channel - 1e-3} {
       lappend spacing "[$a getName]:[format %.2f $gap] from the core edge"
     }
   }
@@ -203,14 +208,14 @@ foreach a $macros {
     if {$y_overlap > 0 && [$box_b xMin] >= [$box_a xMax]} {
       set gap [microns [expr {[$box_b xMin] - [$box_a xMax]}]]
       set pins_facing [expr {[pin_edge $a] eq "east" || [pin_edge $b] eq "west"}]
-      if {($gap < 1e-3 && $pins_facing) || ($gap >= 1e-3 && $gap < $channel - 1e-3)} {
+      if {($gap < $flush && $pins_facing) || ($gap >= $flush && $gap < $channel - 1e-3)} {
         lappend spacing "[$a getName]|[$b getName]:[format %.2f $gap]"
       }
     }
     set x_overlap [expr {min([$box_a xMax], [$box_b xMax]) - max([$box_a xMin], [$box_b xMin])}]
     if {$x_overlap > 0 && [$box_b yMin] >= [$box_a yMax]} {
       set gap [microns [expr {[$box_b yMin] - [$box_a yMax]}]]
-      if {$gap >= 1e-3 && $gap < $channel - 1e-3} {
+      if {$gap >= $flush && $gap < $channel - 1e-3} {
         lappend spacing "[$a getName]|[$b getName]:[format %.2f $gap]"
       }
     }
