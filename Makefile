@@ -51,6 +51,7 @@ place_SETTINGS = $(SETUP_SLACK_MARGIN_PS)
 cts_SETTINGS = $(CTS_BUFFER) $(MIN_CLOCK_ROUTING_LAYER) $(HOLD_SLACK_MARGIN_PS) $(CHAN_CLK_TOLERANCE_PS) \
   $(CHAN_CLK_MAX_BUFFERS) $(SETUP_SLACK_MARGIN_PS)
 route_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(MIN_CLOCK_ROUTING_LAYER)
+eco_SETTINGS = $(SETUP_SLACK_MARGIN_PS) $(HOLD_SLACK_MARGIN_PS) $(MIN_BUF_CELL_AND_PORTS) $(ROUTING_LAYER_ADJUSTMENT)
 finish_SETTINGS = $(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY) $(KLAYOUT_TECH)
 
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -58,7 +59,7 @@ COMMON_INPUTS = flow/common.tcl $(CONSTRAINTS) $(SRAM_LIBS) $(MACRO_LEFS) \
   $(call synth_view,ss) $(call synth_view,tt) $(call synth_view,ff)
 
 # stage order, each with its script, checkpoint and extra inputs
-STAGES = synth floorplan pdn global_place place cts route finish
+STAGES = synth floorplan pdn global_place place cts route eco finish
 synth_SCRIPT = flow/synth.tcl
 synth_OUTPUT = $(BUILD_DIR)/synth.v
 synth_INPUTS = flow/synth.tcl $(DESIGN_FILES) $(filter-out $(LIB_DIR)/%,$(SS_LIBS)) $(SRAM_LIBS) $(call synth_view,ss)
@@ -74,11 +75,14 @@ cts_PREVIOUS = place
 cts_INPUTS = flow/cts.tcl $(COMMON_INPUTS)
 route_PREVIOUS = cts
 route_INPUTS = flow/route.tcl $(COMMON_INPUTS)
+eco_PREVIOUS = route
+eco_INPUTS = flow/eco.tcl $(COMMON_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 finish_PREVIOUS = route
 finish_INPUTS = flow/finish.tcl $(COMMON_INPUTS)
 $(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_SCRIPT = flow/$(s).tcl)$(eval $(s)_OUTPUT = $(BUILD_DIR)/$(s).odb))
+finish_OUTPUT = $(BUILD_DIR)/final.odb
 
-.PHONY: gds-picture signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
+.PHONY: eco gds-picture signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
 
 all: place
 
