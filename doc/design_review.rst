@@ -47,13 +47,15 @@ R10   serious  The south band could not hold the keep-out, six  Four lane column
                banks and the history column, and table columns  pairs on the south edge and the third in the
                of four with channels did not fit above the      calibration region.
                banks.
-R11   serious  One feed point per 40 um bump at 2.08 W/mm2      Flip-chip bumps on the block's M9, fed along  signoff ir (not yet run)
-               gave about 2.4% drop against 2%.                 the strap under each 16 um pad.
-R12   serious  The synthesizer's LEF obstructed M8 and M9       VDDA and VSSA are M9 pin shapes, with the     signoff routing and lvs (not
-               where its own supply straps run.                 obstruction cut around them.                  yet run), views QA script
-R13   minor    A delay line of cells tracks the tree at SS but  The ``chan_clk`` branch uses the tree's       clock tree stage report at SS
-               not its wire delay at FF.                        buffer type and a routed length like the      and FF (runs/trial-cts.rst);
-                                                                                                              own script not yet written
+R11   serious  One feed point per 40 um bump at 2.08 W/mm2      Flip-chip bumps on the block's M9, fed along  signoff ir: fails, 6.0% on VDD
+               gave about 2.4% drop against 2%.                 the strap under each 16 um pad.               and 6.9% on VSS at the lookup
+                                                                                                              tables (runs/first-pass.rst)
+R12   serious  The synthesizer's LEF obstructed M8 and M9       VDDA and VSSA are M9 pin shapes, with the     signoff routing, lvs, grid
+               where its own supply straps run.                 obstruction cut around them; M4 and M5 keep   and macros, check-keepout and
+                                                                an access window at each signal pin.          check-views (runs/first-pass)
+R13   minor    A delay line of cells tracks the tree at SS but  The ``chan_clk`` branch uses the tree's       check-clock-pin on the routed
+               not its wire delay at FF.                        buffer type and a routed length like the      design, SS and FF in sessions
+                                                                                                              of their own (runs/first-pass)
                                                                 mean path, trimmed one corner at a time.
 ===== ======== ================================================ ============================================= ==============================
 

@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at SS with the SRAMs' typical
 view derated by 10%, 5% OCV on cells and nets, 27 ps of setup uncertainty, scan flops and clock gates in,
-and ideal clocks before the tree. Figures that rest on the SRAM views are estimates. Detailed routing has
-not finished yet, so no DRC count exists.
+and ideal clocks before the tree. Figures that rest on the SRAM views are estimates. The first-pass row is
+the sign-off command's own: setup at SS, hold the worst of every mode and corner (TT in shift), DRC the
+router's checker and the KLayout deck.
 
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 Run                 Commit   Stage        WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2) Cells
@@ -12,14 +13,20 @@ Run                 Commit   Stage        WNS (ps) TNS (ps) Hold (ps) Overflow  
 trial-place-lags64  69562ad  placement    +23.6    0        -6.8      not run   \-    18,838     45,771
 trial-place-lags96  cc0e90b  placement    +20.1    0        -6.8      not run   \-    19,636     51,016
 trial-cts           284d2f1  global route -26.8    -432.1   -2.5      0         \-    20,147     56,529
+first-pass          6ceec86  sign-off     -11.1    -11.1    -9.4      0         0     19,994     54,404
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
-Area is all instance area (cells, taps and macros). Cells count every instance, with 7,135 and 7,151 taps
-and 23 macros. Hold is read before any hold repair, which belongs to the clock tree stage. The LAGS = 64
+Area is all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
+7,152 taps and 23 macros; fill and decap cells are left out. Hold is read before any hold repair, which belongs to the clock tree stage. The LAGS = 64
 run was made from the same flow before the parameter was set, in a build folder of its own.
+
+runs/signoff.csv holds the sign-off command's main figures, written by ``signoff run --record`` on the
+first-pass-2 run; later runs are compared with it.
 
 Records:
 
 - trial-place.rst: the first full-size synthesis and placement, the choice of LAGS, and the placed timing.
 - trial-cts.rst: the first clock tree and global route, and the pin access fault that stopped detailed
   routing.
+- first-pass.rst: the first route to GDS, the pin access and clock gate fixes, the first whole sign-off
+  run in both modes, the own checks, the ECO stage that did not route, and what to fix first.

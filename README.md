@@ -6,46 +6,56 @@ and sums them into one stream of 32-bit LLR words for the LDPC decoder, and reca
 weights online from the decoder's corrected bits. It is one hardened block in ASAP7 at 1.1 GHz (909 ps),
 with 22 SRAM macros and the frequency synthesizer `freq_synth` as a black box, and the SoC holds two copies.
 
-![placed layout](runs/trial-place.png)
+![routed layout, M3 to M7](runs/first-pass.png)
 
 The design is described in doc/specification.rst (the specification, with clocking), doc/interface.rst
 (ports, registers, packets and resets), doc/floorplan.rst, doc/verification.rst and doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. The RTL is complete at full size and passes its testbench under `signoff`,
-and the design has been placed. The clock tree and global route have run once, and detailed routing stops at
-a pin access fault in the synthesizer's LEF (its signal pins lie under its own M4 obstruction). No GDS and
-no whole sign-off run exist yet. The figures come from commits cc0e90b and 284d2f1 (runs/README.rst,
-runs/trial-place.rst and runs/trial-cts.rst).
+The block is **not signed off**. It has been taken from RTL to a routed database, GDS and hand-off views,
+and `signoff run signoff/mrc.toml` has been run whole in both modes (runs/first-pass.rst). The figures below
+come from the run named first-pass-2, on the layout that the stage inputs of commit 2f7d601 build. That run
+ended in SIGNOFF FAIL with 24 checks passed and ir, slack, clocks and electrical failing; each failing item
+now stands in signoff/pending with its figure.
+
+The RTL is frozen at commit a05b9f9, the last commit that changed rtl/. Later RTL changes need a reason from
+a report, a review row or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| throughput | 4 bits per cycle | 4.000 | bench, test=workload |
-| latency, pin to pin, less the alignment offset | at most 10 cycles | 8 in every run | bench, all 12 runs |
+| throughput | 4 bits per cycle | 4.000 | signoff bench, test=workload |
+| latency, pin to pin, less the alignment offset | at most 10 cycles | 8 in every run | signoff bench |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff mutants |
-| cells at synthesis | about 50,000 | 46,266 at LAGS = 96 (the largest allowed) | trial-place-lags96 |
-| setup at SS, placed, ideal clocks | 909 ps | WNS +20.1 ps, TNS 0 | trial-place-lags96 |
-| hold | 0 | -6.8 ps, repaired only at the clock tree | trial-place-lags96 |
-| outline aspect | at most 1.25 | 1.12 (204.2 x 181.7 um) | trial-place-lags96 |
-| starting utilization | 52% | 51.9% at synthesis, 53.5% placed | trial-place-lags96 |
-| synthesizer keep-out | 5 um, no cells or grid | clean on the placed database | check-floorplan |
-| SLVT share | at most 35% | 25% at synthesis (LAGS = 64) | trial-place-lags64 |
-| scan shift through every chain | all 8 chains | pass, chains of 759 and 760 flops | make check-scan on trial-place-lags96 |
-| no unknown control output after reset | none | pass, 457 cycles after release | make check-four-state |
-| chan_clk latency match | within 25 ps, SS and FF | -5.5 ps at SS, +5.9 ps at FF | trial-cts |
-| setup at SS after the tree | 0 | -29.4 ps (skew 261 ps from the gated branch) | trial-cts |
-| static IR drop | 2% per rail | not run | |
-| routing, DRC, LVS, antennas | clean | not run | |
+| cells at synthesis | about 50,000 | 45,809 at LAGS = 96 (the largest allowed) | signoff size |
+| setup at SS, routed and extracted | 909 ps | WNS -11.1 ps at one endpoint | signoff slack |
+| hold, every mode and corner | 0 | -9.4 ps at 2 to 4 endpoints (det_valid) | signoff slack |
+| clock slew | 60 ps at TT | 128.5 ps on 59 of 6,092 register clock pins | signoff clocks |
+| outline aspect | at most 1.25 | 1.12 (204.2 x 181.7 um) | signoff placement |
+| utilization | 52% at the first synthesis | 51.9% at synthesis, 54.5% routed | check-cells |
+| SLVT share | at most 35% | 19.5% | check-cells |
+| synthesizer keep-out | 5 um, no cells, grid or foreign signal wires | clean | check-keepout |
+| chan_clk latency match | within 25 ps, SS and FF | -16.3 ps at SS, -1.9 ps at FF | check-clock-pin |
+| static IR drop | 2% per rail | 6.0% VDD, 6.9% VSS at the lookup tables | signoff ir |
+| routing, DRC, LVS | clean | 0 router markers, DRC and traced LVS pass | signoff routing, drc, lvs |
+| power at TT | figure | 184.95 mW | signoff power |
+| scan shift through every chain | all 8 chains | pass on the final netlist | check-scan |
+| no unknown control output after reset | none | pass, 457 cycles after release | check-four-state |
 
-Closed: the specification and the review table, the full RTL, the reference model and testbench, the
-synthesizer's views, the constraints in both modes, and the flow through placement with its checks.
-Open: the clock tree's skew and setup, the synthesizer LEF's pin access, detailed routing, fill and GDS,
-the hand-off views, the project's
-own clock-pin, keep-out and SLVT scripts on the routed design, and the whole sign-off run. Three mutants
-survive that no pin-level test can show (doc/verification.rst, Mutants). The cell count is 7.5% short of
-the estimate of 50,000 with every unit at full size.
+Closed: the specification and review tables, the RTL (frozen), the testbench, the synthesizer's views,
+constraints in both modes, the flow from synthesis to GDS with an ECO stage, the hand-off views (Liberty and
+SPEF per corner, SDC, LEF, netlist, GDS), and the project's own checks on the routed design.
+Open: IR drop at the SRAMs, one setup endpoint, hold at the det_valid input, clock slew on the leaves
+that carry SRAM clock pins, and port buffers on five inputs; each stands in signoff/pending with its
+figure. The ECO stage (flow/eco.tcl, `make eco`) is written but not in the flow's chain, because its
+detailed route routes every net again over the kept wires. `make signoff` has not yet been run from a clean
+checkout; the record's run was built stage by stage with make and the command run by hand. Three mutants
+survive that no pin-level test can show (doc/verification.rst, Mutants). The cell count is 8% short of the
+estimate of 50,000 with every unit at full size, and the specification's locked size of 100,000 cells is
+twice the estimate. The block's Liberty models relate every arc to the `chan_clk` output, because the
+block's clock starts inside it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools
+may not.
 
 ## Tools
 
@@ -59,15 +69,25 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants`, the flow through global
-placement with its constraint and floorplan checks (`make ci-flow`), and `signoff run --early` on the
-placed database. It takes about 20 minutes.
+It runs `signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants`, the synthesizer views
+check, the flow through global placement with its constraint and floorplan checks (`make ci-flow`), and
+`signoff run --early` on the placed database. It takes about 25 minutes. Routing and the whole sign-off
+take about three hours and are not part of CI.
 
 ## Build
 
     make place          # synthesis, floorplan, power grid and placement, checkpoints in build/mrc/
-    make cts route      # clock tree and routing (routing does not finish yet)
-    make picture        # layout picture of the placed database
+    make finish         # clock tree, routing, ECO, fill and GDS
+    make views          # Liberty and SPEF per corner, SDC, LEF and netlist in build/mrc/views/
+    make signoff        # the above, the sign-off command in both modes, then every own check
+    make gds-picture    # layout picture of the GDS
+
+`make signoff` writes the command's report to build/signoff/mrc/ and the own checks' logs to
+build/mrc/logs/, and fails if any of them failed. The own checks are `check-views` (the synthesizer's LEF,
+Liberty and model agree), `check-final-floorplan`, `check-keepout` (no cell, grid wire or foreign signal
+wire in the synthesizer's keep-out), `check-clock-pin` (`chan_clk` against the mean register insertion,
+SS and FF in sessions of their own), `check-cells` (SLVT share and utilization), `check-scan` (a shift
+through every chain of the final netlist) and `check-four-state`.
 
 `LAGS` is taken from the RTL's default; `make LAGS=64 BUILD_DIR=build/lags64` builds another size in a
 folder of its own. A stage reruns when the content of its inputs changes.
