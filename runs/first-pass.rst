@@ -154,7 +154,11 @@ It took 21 minutes at ``-j 10``::
 
 structure (7 of 7) and crossings (8 of 8) passed, and the four failures kept the figures of the first run
 to the digit. Each now stands in signoff/pending, which a run reads when it starts; a later run of the
-electrical check alone reported it as open.
+electrical check alone reported it as open, and a third whole run (``first-pass-3``, 27 minutes at
+``-j 12``) ended::
+
+    SIGNOFF OPEN mrc (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults
 
 Two faults of the flow showed in this pass. The finish stage looked for a checkpoint named finish.odb, so it
 ran again while the first sign-off run was starting; the two finish runs read the same routed database, and

@@ -16,8 +16,9 @@ The design is described in doc/specification.rst (the specification, with clocki
 The block is **not signed off**. It has been taken from RTL to a routed database, GDS and hand-off views,
 and `signoff run signoff/mrc.toml` has been run whole in both modes (runs/first-pass.rst). The figures below
 come from the run named first-pass-2, on the layout that the stage inputs of commit 2f7d601 build. That run
-ended in SIGNOFF FAIL with 24 checks passed and ir, slack, clocks and electrical failing; each failing item
-now stands in signoff/pending with its figure.
+ended in SIGNOFF FAIL with 24 checks passed and ir, slack, clocks and electrical failing. With each failing
+item in signoff/pending, the next whole run on the same layout (first-pass-3) ended in SIGNOFF OPEN: 25
+checks passed, the record among them, and those four open.
 
 The RTL is frozen at commit a05b9f9, the last commit that changed rtl/. Later RTL changes need a reason from
 a report, a review row or a failing test.
