@@ -85,6 +85,35 @@ proc bump_sites {width height keepout_x keepout_y} {
   return [list $x0 $sites]
 }
 
+# input ports that reach logic with no buffer, each given one at the port; the clock ports are the tree's
+proc buffer_input_ports {prefix} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered {}
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL" || $name in $clock_ports || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads] || ([llength $loads] == 1
+        && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+      continue
+    }
+    set clean [regsub -all {[^A-Za-z0-9]} $name _]
+    insert_buffer -net [$net getName] -buffer_cell [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0] \
+      -buffer_name ${prefix}_$clean -net_name ${prefix}_net_$clean
+    lappend buffered $name
+  }
+  return $buffered
+}
+
 proc keepout_box {block} {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]

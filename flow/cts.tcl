@@ -251,7 +251,10 @@ if {![llength $leaves]} {
   error "cts: the tree has no leaf buffer"
 }
 
-# each SRAM clock pin on the nearest leaf buffer
+# A leaf that drove an SRAM clock pin beside its registers gave those registers 128 ps edges at TT, so each
+# SRAM pin gets a tree buffer of its own, driven from the net ahead of the nearest leaf and placed beside the
+# pin, which keeps it at the leaves' level.
+set sram_buffers 0
 foreach iterm $sram_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -266,9 +269,21 @@ foreach iterm $sram_pins {
       set nearest $leaf
     }
   }
-  $iterm connect [[$nearest findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$sram_buffers]
+  set net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {[$box xMin] <= [$macro xMin] + 1000 ? [$macro xMin] - 2000 : [$macro xMax] + 1000}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], $pin_y))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
 }
-puts "cts: [llength $sram_pins] SRAM clock pins on [llength $leaves] leaf buffers"
+puts "cts: $sram_buffers SRAM clock pins on buffers of their own, beside [llength $leaves] leaf buffers"
 
 detailed_placement
 estimate_parasitics -placement

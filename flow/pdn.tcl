@@ -31,16 +31,15 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # M9 straps stand under the bump columns
 lassign [bump_sites $width $height [expr {$keepout_x / double($dbu)}] [expr {$keepout_y / double($dbu)}]] bump_x0 bumps
 set half_pitch [expr {$::env(BUMP_PITCH_UM) / 2.0}]
-set mesh_width 1.6
+set mesh_width 2.0
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$half_pitch / 2 - $mesh_width}] \
-  -pitch $half_pitch -offset 4.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 0.5 -pitch [expr {2 * $mesh_width + 1.0}] -offset 4.2
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$half_pitch - $mesh_width}] \
   -pitch $::env(BUMP_PITCH_UM) -offset [expr {$bump_x0 - $mesh_width / 2}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
@@ -51,9 +50,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM pins are M4 bars across the macro, reached from the M5 straps
+# The SRAM supply pins are M4 bars across the macro. With only the core straps over them, the lookup tables
+# dropped 6% (VDD) and 7% (VSS), so each SRAM gets M5 straps of its own every 1.08 um, clear of its pin edge.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MACROS) -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -6,6 +6,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+set buffered [buffer_input_ports port_buffer]
+puts "place: [llength $buffered] input ports buffered: $buffered"
+
 repair_design
 detailed_placement
 estimate_parasitics -placement
