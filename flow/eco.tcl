@@ -24,10 +24,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_LAYER_ADJUSTMENT)
 
-# extracted parasitics; the extractor's own result is not seen by the timer until it is read back as SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# extracted parasitics
+# The extractor rewrites the wires that it reads in a form that the detailed router takes for broken, so the
+# routed database is extracted in a session of its own, and this session extracts only after its result is
+# saved. The timer sees the extractor's result only once it is read back as SPEF.
+file delete $build/eco_before.spef
+exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) << "
+  read_db $build/route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/eco_before.spef
+" >@ stdout 2>@ stderr
+
+# The estimate first makes the resizer estimate each net that it adds or changes, which would otherwise have no
+# wire at all. The SPEF replaces it on every net that the extractor saw.
+estimate_parasitics -placement
 read_spef -corner ss $build/eco_before.spef
 read_spef -corner ff $build/eco_before.spef
 report_stage eco_before
@@ -58,23 +69,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# input ports that reach logic with no buffer, each given one at the port
-set buffered {}
-foreach port [get_ports -quiet * -filter "direction == input"] {
-  set name [get_name $port]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set driven_by_buffer [expr {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
-  if {[llength $loads] && !$driven_by_buffer && ![string match {scan_clk} $name] && ![string match {ref_clk} $name]} {
-    set clean [regsub -all {[^A-Za-z0-9]} $name _]
-    insert_buffer -net $name -buffer_cell [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0] -buffer_name eco_port_buffer_$clean \
-      -net_name eco_port_net_$clean
-    lappend buffered $name
-  }
-}
+# the global routes in the database are the reference for the nets changed from here on
+global_route -start_incremental
+
+set buffered [buffer_input_ports eco_port_buffer]
 puts "eco: [llength $buffered] input ports buffered: $buffered"
 
 # The SRAM clock pins hung on the register leaves slow those leaves' edges beyond the clock slew limit, so
@@ -87,7 +85,12 @@ foreach clock_pin [concat {*}[lmap inst [$block getInsts] {expr {[[$inst getMast
   if {[[$clock_pin getMTerm] getName] ni {clk wclk rclk} || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  set sinks [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {$driver eq "NULL" || [llength $sinks] == 1} {
+    continue
+  }
+  set leaf [$driver getInst]
   if {![regexp {^BUF} [[$leaf getMaster] getName]]} {
     continue
   }
@@ -111,7 +114,6 @@ puts "eco: $sram_buffers SRAM clock pins on buffers of their own"
 global_connect
 
 # timing repair on the extracted wires
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
 
@@ -132,23 +134,31 @@ foreach inst $unchanged {
 }
 global_connect
 
-# the old wires of every net whose pins changed or moved
+# The router keeps the wires of every other net. Their guides stay in the database too, because without them
+# the router could not repair the nets that it rips up near the new wires.
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }
-puts "eco: $rerouted nets to route again"
+set added [llength [lmap inst [$block getInsts] {expr {[dict exists $masters [$inst getName]] ? [continue] : $inst}}]]
+set resized [llength [lmap inst [$block getInsts] {
+  expr {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName] ? $inst : [continue]}
+}]]
+puts "eco: $added cells added, $resized resized, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $reports/eco_antennas.txt
+save_stage eco
 
 # the repaired design, extracted again
 define_process_corner -ext_model_index 0 X
@@ -158,9 +168,9 @@ read_spef -corner ss $build/eco_after.spef
 read_spef -corner ff $build/eco_after.spef
 report_stage eco
 file delete $build/eco_before.spef $build/eco_after.spef
-save_stage eco
 
 set handle [open $reports/eco.summary a]
-puts $handle "eco: $violations detailed route violations, [llength $buffered] input ports buffered"
+puts $handle "eco: $violations detailed route violations, [llength $buffered] input ports buffered, $added cells added,\
+  $resized resized, $rerouted nets routed"
 close $handle
 puts "eco: $violations detailed route violations"
