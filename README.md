@@ -6,19 +6,21 @@ and sums them into one stream of 32-bit LLR words for the LDPC decoder, and reca
 weights online from the decoder's corrected bits. It is one hardened block in ASAP7 at 1.1 GHz (909 ps),
 with 22 SRAM macros and the frequency synthesizer `freq_synth` as a black box, and the SoC holds two copies.
 
-![routed layout, M3 to M7](runs/first-pass.png)
+![routed layout, M3 to M7](runs/second-pass.png)
 
 The design is described in doc/specification.rst (the specification, with clocking), doc/interface.rst
 (ports, registers, packets and resets), doc/floorplan.rst, doc/verification.rst and doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. It has been taken from RTL to a routed database, GDS and hand-off views,
-and `signoff run signoff/mrc.toml` has been run whole in both modes (runs/first-pass.rst). The figures below
-come from the run named first-pass-2, on the layout that the stage inputs of commit 2f7d601 build. That run
-ended in SIGNOFF FAIL with 24 checks passed and ir, slack, clocks and electrical failing. With each failing
-item in signoff/pending, the next whole run on the same layout (first-pass-3) ended in SIGNOFF OPEN: 25
-checks passed, the record among them, and those four open.
+The block is **not signed off**. One `make signoff` from a clean clone of commit c2dad89 rebuilt it from
+synthesis to GDS and hand-off views in 161 minutes, ran `signoff run signoff/mrc.toml` whole in both modes
+and then every own check (run second-pass, runs/second-pass.rst). The figures below come from that run. The
+command ended in SIGNOFF FAIL with 24 checks passed; three of the failures were pending rows whose misses
+are now cleared, and the rows were removed. Left open: the VSS drop (2.01%), setup at five detector input
+endpoints (-7.7 ps) and hold at one SRAM address pin (-1.9 ps). Each stands in signoff/pending, and a run of
+ir, slack, clocks and electrical with the updated list ended with ir and slack open. Commits after c2dad89
+change only the ECO stage, which is out of the chain, the pending list and the documents.
 
 The RTL is frozen at commit a05b9f9, the last commit that changed rtl/. Later RTL changes need a reason from
 a report, a review row or a failing test.
@@ -28,35 +30,34 @@ a report, a review row or a failing test.
 | throughput | 4 bits per cycle | 4.000 | signoff bench, test=workload |
 | latency, pin to pin, less the alignment offset | at most 10 cycles | 8 in every run | signoff bench |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff mutants |
+| mutants | 26 of 30, 14 of 20 in control | pass; 10 and 18 survive, 12 and 14 set aside by rule | signoff mutants |
 | cells at synthesis | about 50,000 | 45,809 at LAGS = 96 (the largest allowed) | signoff size |
-| setup at SS, routed and extracted | 909 ps | WNS -11.1 ps at one endpoint | signoff slack |
-| hold, every mode and corner | 0 | -9.4 ps at 2 to 4 endpoints (det_valid) | signoff slack |
-| clock slew | 60 ps at TT | 128.5 ps on 59 of 6,092 register clock pins | signoff clocks |
+| setup at SS, routed and extracted | 909 ps | WNS -7.7 ps at 5 endpoints (det_data) | signoff slack |
+| hold, every mode and corner | 0 | -1.9 ps at one endpoint at FF | signoff slack |
+| clock slew | 60 ps at TT | pass | signoff clocks |
+| port buffers | every input | pass | signoff electrical |
 | outline aspect | at most 1.25 | 1.12 (204.2 x 181.7 um) | signoff placement |
-| utilization | 52% at the first synthesis | 51.9% at synthesis, 54.5% routed | check-cells |
+| utilization | 52% at the first synthesis | 51.9% at synthesis, 54.4% routed | check-cells |
 | SLVT share | at most 35% | 19.5% | check-cells |
 | synthesizer keep-out | 5 um, no cells, grid or foreign signal wires | clean | check-keepout |
-| chan_clk latency match | within 25 ps, SS and FF | -16.3 ps at SS, -1.9 ps at FF | check-clock-pin |
-| static IR drop | 2% per rail | 6.0% VDD, 6.9% VSS at the lookup tables | signoff ir |
+| chan_clk latency match | within 25 ps, SS and FF | -15.8 ps at SS, -1.3 ps at FF | check-clock-pin |
+| static IR drop | 2% per rail | 1.52% VDD, 2.01% VSS | signoff ir |
 | routing, DRC, LVS | clean | 0 router markers, DRC and traced LVS pass | signoff routing, drc, lvs |
-| power at TT | figure | 184.95 mW | signoff power |
+| power at TT | figure | 185.2 mW | signoff power |
 | scan shift through every chain | all 8 chains | pass on the final netlist | check-scan |
 | no unknown control output after reset | none | pass, 457 cycles after release | check-four-state |
 
 Closed: the specification and review tables, the RTL (frozen), the testbench, the synthesizer's views,
-constraints in both modes, the flow from synthesis to GDS with an ECO stage, the hand-off views (Liberty and
-SPEF per corner, SDC, LEF, netlist, GDS), and the project's own checks on the routed design.
-Open: IR drop at the SRAMs, one setup endpoint, hold at the det_valid input, clock slew on the leaves
-that carry SRAM clock pins, and port buffers on five inputs; each stands in signoff/pending with its
-figure. The ECO stage (flow/eco.tcl, `make eco`) is written but not in the flow's chain, because its
-detailed route routes every net again over the kept wires. `make signoff` has not yet been run from a clean
-checkout; the record's run was built stage by stage with make and the command run by hand. Three mutants
-survive that no pin-level test can show (doc/verification.rst, Mutants). The cell count is 8% short of the
-estimate of 50,000 with every unit at full size, and the specification's locked size of 100,000 cells is
-twice the estimate. The block's Liberty models relate every arc to the `chan_clk` output, because the
-block's clock starts inside it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools
-may not.
+constraints in both modes, the flow from synthesis to GDS, the hand-off views (Liberty and SPEF per corner,
+SDC, LEF, netlist, GDS), the project's own checks on the routed design, and `make signoff` from a clean
+checkout. Open: the VSS drop, the setup misses on the detector inputs and one hold miss, each in
+signoff/pending with its figure. The ECO stage (flow/eco.tcl, `make eco`) now routes only the nets it
+touches, but no routed run of its current form exists, so it is not in the flow's chain. Lock is not
+applicable in a clean clone, which has no copy of the locked limits beside it. Mutants 10 and 18 survive, as
+doc/verification.rst (Mutants) explains. The cell count is 8% short of the estimate of
+50,000 with every unit at full size, and the specification's locked size of 100,000 cells is twice the
+estimate. The block's Liberty models relate every arc to the `chan_clk` output, because the block's clock
+starts inside it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools may not.
 
 ## Tools
 
@@ -78,7 +79,7 @@ take about three hours and are not part of CI.
 ## Build
 
     make place          # synthesis, floorplan, power grid and placement, checkpoints in build/mrc/
-    make finish         # clock tree, routing, ECO, fill and GDS
+    make finish         # clock tree, routing, fill and GDS (make eco runs the ECO stage on its own)
     make views          # Liberty and SPEF per corner, SDC, LEF and netlist in build/mrc/views/
     make signoff        # the above, the sign-off command in both modes, then every own check
     make gds-picture    # layout picture of the GDS
