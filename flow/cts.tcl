@@ -365,7 +365,7 @@ estimate_parasitics -placement
 
 # timing repair
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -setup_margin $::env(SETUP_SLACK_MARGIN_PS)
 
 detailed_placement
 optimize_mirroring

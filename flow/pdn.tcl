@@ -28,7 +28,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     0 0 [expr {round($keepout_x)}] [expr {round($keepout_y)}]]
 }
 
-# M9 straps stand under the bump columns
+# M9 straps stand under the bump columns, with one more of each net midway between them
 lassign [bump_sites $width $height [expr {$keepout_x / double($dbu)}] [expr {$keepout_y / double($dbu)}]] bump_x0 bumps
 set half_pitch [expr {$::env(BUMP_PITCH_UM) / 2.0}]
 set mesh_width 2.0
@@ -36,12 +36,14 @@ set mesh_width 2.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 0.5 -pitch [expr {2 * $mesh_width + 1.0}] -offset 4.2
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$half_pitch - $mesh_width}] \
   -pitch $::env(BUMP_PITCH_UM) -offset [expr {$bump_x0 - $mesh_width / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$half_pitch - $mesh_width}] \
+  -pitch $::env(BUMP_PITCH_UM) -offset [expr {$bump_x0 + ($half_pitch - $mesh_width) / 2}] -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -setup_margin $::env(SETUP_SLACK_MARGIN_PS)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
