@@ -47,9 +47,9 @@ R10   serious  The south band could not hold the keep-out, six  Four lane column
                banks and the history column, and table columns  pairs on the south edge and the third in the
                of four with channels did not fit above the      calibration region.
                banks.
-R11   serious  One feed point per 40 um bump at 2.08 W/mm2      Flip-chip bumps on the block's M9, fed along  signoff ir: VDD 1.52% passes,
-               gave about 2.4% drop against 2%.                 the strap under each 16 um pad; M5 straps     VSS 2.01% open at the top edge
-                                                                over each SRAM and a denser M6, M7 and M8.    (runs/second-pass.rst)
+R11   serious  One feed point per 40 um bump at 2.08 W/mm2      Flip-chip bumps on the block's M9, fed along  signoff ir: passes,          
+               gave about 2.4% drop against 2%.                 the strap under each 16 um pad; M5 straps     1.20% on VDD, 1.55% on VSS
+                                                                over each SRAM and a denser M5 to M9 grid.    (runs/third-pass.rst)
 R12   serious  The synthesizer's LEF obstructed M8 and M9       VDDA and VSSA are M9 pin shapes, with the     signoff routing, lvs, grid
                where its own supply straps run.                 obstruction cut around them; M4 and M5 keep   and macros, check-keepout and
                                                                 an access window at each signal pin.          check-views (runs/first-pass)

@@ -133,20 +133,22 @@ is left out. Every M9 strap stands under a column of bumps.
 Layer  Width (um)   Pitch (um)             Use
 ====== ============ ====================== ========================================================
 M1, M2 0.018        0.54                   rails along the rows
-M5     0.12         5.4                    straps between the SRAMs
+M5     0.12         2.7                    straps between the SRAMs
 M5     0.12         1.08                   straps over each SRAM, joined to its M4 pins
 M6     0.288        2.7                    straps
-M7     0.544        5.4                    straps
+M7     0.544        2.7                    straps
 M8     2.0          5 (2.5 between nets)   mesh
-M9     2.0          40 (20 between nets)   mesh, under the bump columns
+M9     2.0          20 (10 between nets)   mesh, every other strap under a bump column
 ====== ============ ====================== ========================================================
 
 The SRAMs draw about 7.5 mW each at TT, and the twelve lookup tables stand together in one block of the
 floorplan. With the core straps alone over them (M5 at 5.4 um, M6 at 5.4, M7 at 10.8 and an M8 mesh of
 1.6 um every 20), the first-pass layout dropped 6.0% on VDD and 6.9% on VSS there. With the macro straps on
-M5 and the denser M6, M7 and M8, the second pass dropped 1.52% on VDD and 2.01% on VSS, the latter at the top
-edge beside the lookup tables (runs/second-pass.rst). The grid takes a quarter of M6 and a fifth of M7 over
-the whole core. The M5 straps over an SRAM start 1 um inside its west edge and end 0.6 um short of its east
+M5 and denser M6, M7 and M8 the second pass still dropped 2.01% on VSS at the top edge, 20 um from the
+nearest VSS bump column. With M5 and M7 every 2.7 um and an M9 strap of each net midway between the bump
+columns, the third pass dropped 1.20% on VDD and 1.55% on VSS (runs/third-pass.rst). The grid takes about a
+quarter of M5, M6 and M7 over the core; M7 carries almost no signal wire.
+The M5 straps over an SRAM start 1 um inside its west edge and end 0.6 um short of its east
 edge, so that its pins keep their access on M5.
 
 The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 0.114 um, which

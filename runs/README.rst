@@ -15,6 +15,7 @@ trial-place-lags96  cc0e90b  placement    +20.1    0        -6.8      not run   
 trial-cts           284d2f1  global route -26.8    -432.1   -2.5      0         \-    20,147     56,529
 first-pass          6ceec86  sign-off     -11.1    -11.1    -9.4      0         0     19,994     54,404
 second-pass         c2dad89  sign-off     -7.7     -21.4    -1.9      0         0     19,979     \-
+third-pass          b9871e6  sign-off     +17.1    0        +0.1      0         0     19,976     \-
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 Area is all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
@@ -33,3 +34,4 @@ Records:
   run in both modes, the own checks, the ECO stage that did not route, and what to fix first.
 - second-pass.rst: the grid over the SRAMs, SRAM clock buffers and port buffers, one make signoff from a
   clean clone, the remaining VSS drop and detector input misses, and the ECO stage that now routes.
+- third-pass.rst: the denser grid and the hold repair that keeps the setup margin; every check passes.

@@ -1,16 +1,16 @@
 name,figure,value
 mrc,bench_bits_per_cycle,4
 mrc,bench_latency_cycles,8
-mrc,cell_area_um2,6508.07
+mrc,cell_area_um2,6490.2
 mrc,core_area_um2,36694.6
 mrc,die_area_um2,37110.3
 mrc,excepted_endpoints,60
 mrc,exceptions,7
-mrc,hold_slack_ns,-0.009434
+mrc,hold_slack_ns,0.000109
 mrc,max_delays_ns,0.909
 mrc,period_ns,40
-mrc,power_mw,184.945
-mrc,setup_slack_ns,-0.011143
+mrc,power_mw,185.229
+mrc,setup_slack_ns,0.017078
 mrc,synth_cells,45809
 mrc,timed_endpoints,35786
-mrc,wire_length_um,249992
+mrc,wire_length_um,250593

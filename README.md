@@ -6,21 +6,19 @@ and sums them into one stream of 32-bit LLR words for the LDPC decoder, and reca
 weights online from the decoder's corrected bits. It is one hardened block in ASAP7 at 1.1 GHz (909 ps),
 with 22 SRAM macros and the frequency synthesizer `freq_synth` as a black box, and the SoC holds two copies.
 
-![routed layout, M3 to M7](runs/second-pass.png)
+![routed layout, M3 to M7](runs/third-pass.png)
 
 The design is described in doc/specification.rst (the specification, with clocking), doc/interface.rst
 (ports, registers, packets and resets), doc/floorplan.rst, doc/verification.rst and doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. One `make signoff` from a clean clone of commit c2dad89 rebuilt it from
-synthesis to GDS and hand-off views in 161 minutes, ran `signoff run signoff/mrc.toml` whole in both modes
-and then every own check (run second-pass, runs/second-pass.rst). The figures below come from that run. The
-command ended in SIGNOFF FAIL with 24 checks passed; three of the failures were pending rows whose misses
-are now cleared, and the rows were removed. Left open: the VSS drop (2.01%), setup at five detector input
-endpoints (-7.7 ps) and hold at one SRAM address pin (-1.9 ps). Each stands in signoff/pending, and a run of
-ir, slack, clocks and electrical with the updated list ended with ir and slack open. Commits after c2dad89
-change only the ECO stage, which is out of the chain, the pending list and the documents.
+The block is **signed off**: `signoff run signoff/mrc.toml` ended in SIGNOFF PASS on the layout of run
+third-pass (runs/third-pass.rst), with an empty pending list. That layout was built by one `make signoff`
+from a clean clone of commit b9871e6, whose flow is that of this commit, in 125 minutes; its own sign-off
+step still read the pending rows of the second pass, which then met nothing, so the command was run again
+whole, in both modes and with `--record`, on the same build (run third-pass-signoff). The figures below
+come from those two runs.
 
 The RTL is frozen at commit a05b9f9, the last commit that changed rtl/. Later RTL changes need a reason from
 a report, a review row or a failing test.
@@ -32,16 +30,16 @@ a report, a review row or a failing test.
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | pass; 10 and 18 survive, 12 and 14 set aside by rule | signoff mutants |
 | cells at synthesis | about 50,000 | 45,809 at LAGS = 96 (the largest allowed) | signoff size |
-| setup at SS, routed and extracted | 909 ps | WNS -7.7 ps at 5 endpoints (det_data) | signoff slack |
-| hold, every mode and corner | 0 | -1.9 ps at one endpoint at FF | signoff slack |
-| clock slew | 60 ps at TT | pass | signoff clocks |
+| setup at SS, routed and extracted | 909 ps | WNS +17.1 ps | signoff slack |
+| hold, every mode and corner | 0 | +0.1 ps (scan_in[4] in shift at FF) | signoff slack |
+| clock slew | 60 ps at TT | 26.8 ps | signoff clocks |
 | port buffers | every input | pass | signoff electrical |
 | outline aspect | at most 1.25 | 1.12 (204.2 x 181.7 um) | signoff placement |
 | utilization | 52% at the first synthesis | 51.9% at synthesis, 54.4% routed | check-cells |
-| SLVT share | at most 35% | 19.5% | check-cells |
+| SLVT share | at most 35% | 19.6% | check-cells |
 | synthesizer keep-out | 5 um, no cells, grid or foreign signal wires | clean | check-keepout |
-| chan_clk latency match | within 25 ps, SS and FF | -15.8 ps at SS, -1.3 ps at FF | check-clock-pin |
-| static IR drop | 2% per rail | 1.52% VDD, 2.01% VSS | signoff ir |
+| chan_clk latency match | within 25 ps, SS and FF | -16.4 ps at SS, -1.2 ps at FF | check-clock-pin |
+| static IR drop | 2% per rail | 1.20% VDD, 1.55% VSS | signoff ir |
 | routing, DRC, LVS | clean | 0 router markers, DRC and traced LVS pass | signoff routing, drc, lvs |
 | power at TT | figure | 185.2 mW | signoff power |
 | scan shift through every chain | all 8 chains | pass on the final netlist | check-scan |
@@ -49,15 +47,16 @@ a report, a review row or a failing test.
 
 Closed: the specification and review tables, the RTL (frozen), the testbench, the synthesizer's views,
 constraints in both modes, the flow from synthesis to GDS, the hand-off views (Liberty and SPEF per corner,
-SDC, LEF, netlist, GDS), the project's own checks on the routed design, and `make signoff` from a clean
-checkout. Open: the VSS drop, the setup misses on the detector inputs and one hold miss, each in
-signoff/pending with its figure. The ECO stage (flow/eco.tcl, `make eco`) now routes only the nets it
-touches, but no routed run of its current form exists, so it is not in the flow's chain. Lock is not
-applicable in a clean clone, which has no copy of the locked limits beside it. Mutants 10 and 18 survive, as
-doc/verification.rst (Mutants) explains. The cell count is 8% short of the estimate of
-50,000 with every unit at full size, and the specification's locked size of 100,000 cells is twice the
-estimate. The block's Liberty models relate every arc to the `chan_clk` output, because the block's clock
-starts inside it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools may not.
+SDC, LEF, netlist, GDS), the project's own checks on the routed design, `make signoff` from a clean
+checkout, and the whole sign-off. Open or thin: hold passes by 0.1 ps on a scan input in shift and by
+1.2 ps at an SRAM data pin at FF, and the SRAM figures rest on typical views. The ECO stage (flow/eco.tcl,
+`make eco`) routes only the nets it touches, but no routed run of its current form exists, so it is not in
+the flow's chain. Lock is not applicable in a clean clone, which has no copy of the locked limits beside it;
+it passes in the project's checkout. Mutants 10 and 18 survive, as doc/verification.rst (Mutants) explains.
+The cell count is 8% short of the estimate of 50,000 with every unit at full size, and the specification's
+locked size of 100,000 cells is twice the estimate. The block's Liberty models relate every arc to the
+`chan_clk` output, because the block's clock starts inside it at the synthesizer; OpenSTA reads such arcs
+with a warning, and other tools may not.
 
 ## Tools
 
