@@ -23,7 +23,7 @@ Area is all instance area (cells, taps and macros). Cells count every instance, 
 run was made from the same flow before the parameter was set, in a build folder of its own.
 
 runs/signoff.csv holds the sign-off command's main figures, written by ``signoff run --record`` on the
-first-pass-2 run; later runs are compared with it.
+third-pass-signoff run; later runs are compared with it.
 
 Records:
 

@@ -68,3 +68,8 @@ utilization 54.4%), check-scan (6,075 scan flops on 8 chains) and check-four-sta
 
 The hold margins are thin: 0.1 ps on a scan input in shift and 1.2 ps at an SRAM data pin at FF. The
 SRAM figures rest on typical views derated by 10%.
+
+With signoff/pending emptied, the command ran whole again on the same build from the project's checkout,
+with ``--record`` (run ``third-pass-signoff``, 23 minutes at ``-j 10``), and renewed runs/signoff.csv::
+
+    SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
