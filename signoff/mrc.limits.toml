@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# ceiling for the size check: twice the specification's estimate of about 50,000 cells
 cells = 100000
 
 [limits]
@@ -70,3 +71,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# outline at the specification's 52% starting utilization, fixed at RTL freeze (37,110 um2 at LAGS = 96)
+[[goal]]
+figure = "die_area_um2"
+max = 37200

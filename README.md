@@ -34,6 +34,7 @@ a report, a review row or a failing test.
 | hold, every mode and corner | 0 | +0.1 ps (scan_in[4] in shift at FF) | signoff slack |
 | clock slew | 60 ps at TT | 26.8 ps | signoff clocks |
 | port buffers | every input | pass | signoff electrical |
+| outline area (goal) | at most 37,200 um2 | 37,110.3 um2 (204.2 x 181.7 um) | signoff goals, run third-pass-signoff |
 | outline aspect | at most 1.25 | 1.12 (204.2 x 181.7 um) | signoff placement |
 | utilization | 52% at the first synthesis | 51.9% at synthesis, 54.4% routed | check-cells |
 | SLVT share | at most 35% | 19.6% | check-cells |
