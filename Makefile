@@ -82,7 +82,7 @@ finish_INPUTS = flow/finish.tcl $(COMMON_INPUTS)
 $(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_SCRIPT = flow/$(s).tcl)$(eval $(s)_OUTPUT = $(BUILD_DIR)/$(s).odb))
 finish_OUTPUT = $(BUILD_DIR)/final.odb
 
-.PHONY: eco gds-picture signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
+.PHONY: eco gds-picture readme-picture signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
 
 all: place
 
@@ -151,6 +151,16 @@ gds-picture:
 	PICTURE_GDS=$(BUILD_DIR)/final.gds PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  PICTURE_SHOWN="30 40 50 60 70 100 235" PICTURE_PNG=$(GDS_PICTURE_PNG) klayout -zz -r scripts/gds_picture.py
 	@echo "gds-picture: $(GDS_PICTURE_PNG)"
+
+# outline picture of the routed database for the README: rows, macros by role, keep-out and pin sides
+README_BOXES ?= $(BUILD_DIR)/layout.boxes
+README_SVG ?= doc/layout.svg
+readme-picture:
+	@mkdir -p $(dir $(README_BOXES))
+	CHECK_DB=$(BUILD_DIR)/final.odb PICTURE_BOXES=$(README_BOXES) \
+	  $(call openroad_command,scripts/layout_outline.tcl) > $(basename $(README_BOXES)).log 2>&1
+	PICTURE_BOXES=$(README_BOXES) PICTURE_SVG=$(README_SVG) python3 scripts/layout_svg.py
+	@echo "readme-picture: $(README_SVG) from $(BUILD_DIR)/final.odb"
 
 clean-stamps:
 	rm -rf $(STAMP_DIR)

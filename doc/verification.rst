@@ -169,6 +169,46 @@ branches. The runs are recorded in runs/.
 The history keeps 2,048 samples and one more in its push register, as the specification states, so a
 latency of 16,384 words causes no drop.
 
+Mutants
+-------
+
+In run mutants-recheck (``signoff run signoff/mrc.toml --only design,bench,coverage,mutants`` with the default
+draw) the twelve runs catch 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control
+logic. Mutant 29 is proved equivalent, and mutants 12 and 14 are set aside by rule and redrawn. Two mutants
+survive:
+
+====== ========================================= ======================================================================
+Number Module and line                           Change
+====== ========================================= ======================================================================
+10     ``mrc_ingress``, rtl/mrc_ingress.sv:30    ``u_synth_ctrl.reset_n`` stuck at 1 in ``if (!reset_n) begin``, in the
+                                                 logic of ``u_ingress.beat_llr``
+18     ``mrc_ram_1r1w_128x64``,                  ``u_align_1.pointer[0]`` stuck at 1 at pin ``wmask_in`` of
+       rtl/mrc_ram_1r1w_128x64.sv:12             ``u_align_1.u_buffer.u_macro``
+====== ========================================= ======================================================================
+
+Mutant 10 removes the synchronous reset of the LLR flag behind the input registers. The flag can then differ
+only after the first edge of an internal reset, because ``accept`` is still high at that edge, and the next
+edge loads it from the cleared ``accept``. Every unit that reads the flag in that one cycle is itself in
+reset, the buffer and flag store entries that it writes are written again in the next cycle, and the output
+flags are already low, so the difference never reaches a pin. The reset, synth, align and track runs assert
+the internal reset in mid-traffic with LLR beats on the stream, by ``rst_n``, by a ``SYNTH_CONTROL`` write
+and by a loss of lock.
+
+Mutant 18 holds a single bit of the center buffer's write mask (bit 47, in the upper half word) at 1. An
+even beat then also writes its bit 15 into bit 47 of the same buffer word, and the odd beat overwrites that
+bit in the next cycle. The read plan never addresses the word under write, because the newest beat taken
+from the buffer is two beats behind the write pointer (the RTL asserts this), so the wrong bit is never
+read. While reset holds the write pointer at 0 the bit stays wrong in word 0, but the 256-cycle
+initialization writes every entry again before the first beat is accepted. The align runs (D1 from 0 to
+1012 bits) and the runs with resets in mid-traffic reach both conditions, and no test at the pins can show
+the change.
+
+Both reasons rest on the design's structure, not on a proof; the command's own equivalence proof did not
+decide either mutant within its time. A scratch comparison of the command's mutated netlist against the
+unmutated RTL, pin by pin in every cycle, over about 25 million cycles of random traffic with resets of any
+length and phase and forced losses of lock, showed no difference for either mutant and a difference at once
+for a mutant that the bench catches. That comparison is not part of the repository.
+
 Not covered
 -----------
 
