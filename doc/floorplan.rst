@@ -141,13 +141,33 @@ M8     2.0          5 (2.5 between nets)   mesh
 M9     2.0          20 (10 between nets)   mesh, every other strap under a bump column
 ====== ============ ====================== ========================================================
 
-The SRAMs draw about 7.5 mW each at TT, and the twelve lookup tables stand together in one block of the
-floorplan. With the core straps alone over them (M5 at 5.4 um, M6 at 5.4, M7 at 10.8 and an M8 mesh of
-1.6 um every 20), the first-pass layout dropped 6.0% on VDD and 6.9% on VSS there. With the macro straps on
-M5 and denser M6, M7 and M8 the second pass still dropped 2.01% on VSS at the top edge, 20 um from the
-nearest VSS bump column. With M5 and M7 every 2.7 um and an M9 strap of each net midway between the bump
-columns, the third pass dropped 1.20% on VDD and 1.55% on VSS (runs/third-pass.rst). The grid takes about a
-quarter of M5, M6 and M7 over the core; M7 carries almost no signal wire.
+The twelve lookup tables stand together in one block of the floorplan. With the core straps alone over
+them (M5 at 5.4 um, M6 at 5.4, M7 at 10.8 and an M8 mesh of 1.6 um every 20), the first-pass layout dropped
+6.0% on VDD and 6.9% on VSS there. With the macro straps on M5 and denser M6, M7 and M8 the second pass
+still dropped 2.01% on VSS at the top edge, 20 um from the nearest VSS bump column. With M5 and M7 every
+2.7 um and an M9 strap of each net midway between the bump columns, the third pass dropped as follows
+(static analysis by the sign-off command, run third-pass-signoff on the layout of run third-pass):
+
+====== ========== ======== =========================================================
+Rail   Drop (%)   mV       Worst point
+====== ========== ======== =========================================================
+VDD    1.20       8.39     a lookup-table SRAM, (118.0, 139.0)
+VSS    1.55       10.9     ``sram_clock_buffer_13``, (101.4, 178.7)
+VDDA   0.0006     0.004    the synthesizer's VDDA bar, (16.2, 27.5)
+VSSA   0.0006     0.004    the synthesizer's VSSA bar, (38.7, 27.5)
+====== ========== ======== =========================================================
+
+The synthesizer's rails drop almost nothing because its 6 mW enters at feed points on its own pin bars.
+
+The digital drop is pessimistic. The analysis charges each macro with its Liberty power at TT plus the
+figure that the specification's limits give as ``macro_mw``, so the two are counted together. A 128x64 or
+64x64 register file then counts 7.53 mW (6.03 mW from Liberty and 1.5 mW from the limits), a 256x64 RAM
+5.58 mW (3.08 and 2.5) and the 2048x39 RAM 7.09 mW (3.09 and 4.0). The 22 SRAMs draw 153.5 mW in the
+analysis, where the specification gives them 41.5 mW, so about 112 mW of the 179 mW that the analysis
+puts on VDD and VSS comes from the kit's SRAM Liberty alone. The power figure at TT (185.2 mW) counts the
+macros the same way.
+
+The grid takes about a quarter of M5, M6 and M7 over the core; M7 carries almost no signal wire.
 The M5 straps over an SRAM start 1 um inside its west edge and end 0.6 um short of its east
 edge, so that its pins keep their access on M5.
 
@@ -156,6 +176,78 @@ keeps the cut spacing of the kit's rules. M8 and M9 carry no signal. The synthes
 nets VDDA and VSSA on its M9 pin bars, on which its dedicated bumps land, and no digital grid wire enters
 its keep-out. The sign-off feed points are written by ``make power-sources``: five points along the M9 strap
 under each pad, and five along each of the synthesizer's pin bars.
+
+Clock tree
+----------
+
+``clk`` leaves the synthesizer and passes the clock mux ``u_clock_mux.u_mux``, whose output net
+``clock_root`` is the root of one tree for every register and SRAM. Before the tree is built, the clock pins
+and the mux output move from the port's net to ``clock_root``, so that ``chan_clk`` gets a branch of its own.
+The 37 SRAM clock pins are taken off the root as well, because the tree builder would give the macros a tree
+of their own and clock them well ahead of the registers.
+
+The tree is built from BUFx12 alone: a root buffer and a clustered tree below it, with dummy loads
+(inverters without output) that the builder adds to even out the leaves. It is built with
+``-no_insertion_delay``, because the builder's latency balancing between the clock gate's tree and the
+register tree crashes. The builder therefore does not balance the gated branch against the free branch.
+
+The correlator's clock gate (``u_corr.u_bank_gate.u_icg``, 2,112 registers) is placed with the correlator's
+logic by global placement, and no region or fixed site holds it. The tree stage sets the level of the tree
+that drives it. The builder makes the gate a sink of the register tree with a tree of its own behind it,
+which brings its registers about 235 ps late at SS. The gate's clock input is then moved up the built tree,
+along the path of nearest buffers from the root towards the gate, and it stays at the level where the gated
+registers' mean insertion comes nearest to that of the free registers, at the worse of SS and FF with
+placement estimates. In the current layout this is the root buffer's output (level 1).
+
+Each SRAM clock pin then gets a BUFx12 of its own, driven from the input net of the nearest leaf buffer and
+placed beside the pin (2 um west of a west-edge pin, 1 um east of an east-edge pin). The SRAM pins thus sit
+at the leaves' level, and no leaf drives both registers and an SRAM.
+
+The ``chan_clk`` branch is a chain of BUFx12 from ``clock_root``, evenly spaced on the straight line from the
+mux to the port. Its length is trimmed after the tree, at most 40 buffers, until the latency at the buffer
+that drives the port lies nearest the mean register insertion at the worse corner. Each corner is measured
+against the master clock, because a generated clock's latency mixes the corners of a session. The branch is
+kept unchanged through repair and routing, and its latency must stay within 25 ps of the mean register
+insertion at SS and at FF.
+
+=============================================== ========
+Tree                                            Count
+=============================================== ========
+BUFx12 buffers                                  724
+register tree, with the root buffer             453
+behind the clock gate                           227
+SRAM clock buffers                              37
+``chan_clk`` branch                             7
+dummy loads                                     552
+buffer levels to a free register or SRAM pin    6
+buffer levels to a gated register               5
+=============================================== ========
+
+The insertion figures below are those of the routed database of run third-pass, measured by ``make
+report-clock-tree`` on the hand-off SPEF, one corner per session. Insertion is the arrival of ``clk`` at a
+register clock pin, and skew is the largest insertion less the smallest.
+
+=============================================== ========================== ==========================
+Figure                                          SS (ps)                    FF (ps)
+=============================================== ========================== ==========================
+registers (6,092): min, mean, max               372.1, 393.8, 436.1        193.6, 207.9, 247.0
+registers: skew                                 63.9                       53.4
+free registers (3,980): min, mean, max, skew    381.4, 399.2, 436.1, 54.7  197.8, 211.5, 247.0, 49.2
+gated registers (2,112): min, mean, max, skew   372.1, 383.5, 393.1, 20.9  193.6, 201.2, 207.1, 13.5
+gated less free, mean                           -15.7                      -10.3
+SRAM clock pins (37): min, mean, max            396.0, 425.4, 453.2        206.7, 227.6, 249.0
+SRAM pins less register mean                    +2.2 to +59.5              -1.2 to +41.1
+``chan_clk`` less register mean                 -16.4                      -1.2
+=============================================== ========================== ==========================
+
+With the gate hung by level alone, the gated registers arrive 15.7 ps (SS) and 10.3 ps (FF) ahead of the
+free ones on average. The skew runs from the earliest gated register to the latest free one, 63.9 ps at SS
+and 53.4 ps at FF, against 54.7 and 49.2 ps among the free registers alone.
+
+Hold repair at the tree stage and at global route added 1,698 BUFx2 (1,617 and 81). They are 3.6% of the
+46,897 cells and 123.8 um2 or 1.9% of the cell area. They draw 0.36 mW at TT, 0.26% of the 137.7 mW that
+the sign-off's instance power table sums to, and 1.4% of the cells' share of it. Of these, 567 sit on scan
+links, 1,117 on functional paths and 14 ahead of a fork to both.
 
 Scan
 ----

@@ -37,3 +37,24 @@ check-clock-pin: libs
 	  export CHECK_CORNER=$$corner; { $(call run_check,check_clock_pin_$$corner,scripts/check_clock_pin.tcl,CLOCK_PIN); } || status=1; \
 	done; \
 	[ $$status -eq 0 ] && echo "CLOCK_PIN PASS" || { echo "CLOCK_PIN FAIL"; exit 1; }
+
+# clock tree and hold buffer reports on the routed design, one corner per session; the SPEF is the hand-off
+# view beside the database unless CLOCK_TREE_SPEF_DIR names another folder
+.PHONY: report-clock-tree report-hold-buffers
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+
+define run_report
+$(call check_command,$(2)) > $(LOG_DIR)/$(1).log 2>&1; code=$$?; $(check_filter) $(LOG_DIR)/$(1).log; \
+[ $$code -eq 0 ] && [ "$$(tail -1 $(LOG_DIR)/$(1).log)" = "$(3) DONE" ]
+endef
+
+report-clock-tree: libs
+	@mkdir -p $(LOG_DIR); status=0; \
+	for corner in ss ff; do \
+	  export CLOCK_TREE_CORNER=$$corner; { $(call run_report,report_clock_tree_$$corner,scripts/report_clock_tree.tcl,CLOCK_TREE); } || status=1; \
+	done; \
+	exit $$status
+
+report-hold-buffers:
+	@mkdir -p $(LOG_DIR); export POWER_TABLE=$(POWER_TABLE); \
+	$(call run_report,report_hold_buffers,scripts/report_hold_buffers.tcl,HOLD_BUFFERS)
