@@ -181,10 +181,12 @@ ci:
 # the whole sign-off: GDS and views from the checkpoints, the command in both modes, then the own checks on
 # the routed design; every check runs, and the target fails if any of them failed
 SIGNOFF_OUT ?= build/signoff/mrc
+# --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-views check-final-floorplan check-keepout check-clock-pin check-cells check-scan check-four-state
 signoff: finish views
 	@status=0; \
-	signoff run signoff/mrc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) \
+	signoff run signoff/mrc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  > $(LOG_DIR)/signoff.log 2>&1 || status=1; \
 	tail -3 $(LOG_DIR)/signoff.log; \
 	for check in $(OWN_CHECKS); do \

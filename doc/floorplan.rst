@@ -189,7 +189,11 @@ of their own and clock them well ahead of the registers.
 The tree is built from BUFx12 alone: a root buffer and a clustered tree below it, with dummy loads
 (inverters without output) that the builder adds to even out the leaves. It is built with
 ``-no_insertion_delay``, because the builder's latency balancing between the clock gate's tree and the
-register tree crashes. The builder therefore does not balance the gated branch against the free branch.
+register tree crashes, so the builder does not balance the gated branch against the free branch. The crash
+is a fault of the tree builder. The synthesizer's ``clk_out`` is declared ``USE CLOCK`` in its LEF, so the
+database finds no driver on ``synth_clk``, and the balancer then reads the box of the net's first block
+terminal, which does not exist (a null pointer in ``dbBTerm::getBBox``). The five-cell case in
+tests/cts_crash shows it.
 
 The correlator's clock gate (``u_corr.u_bank_gate.u_icg``, 2,112 registers) is placed with the correlator's
 logic by global placement, and no region or fixed site holds it. The tree stage sets the level of the tree

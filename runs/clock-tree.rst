@@ -89,6 +89,38 @@ Every hold buffer is a BUFx2_ASAP7_75t_R. The tree stage's checkpoint holds 1,61
 reports. The routed database holds 81 more from the repair at global route, although that log reports one
 inserted buffer. Against the sign-off's power figure of 185.2 mW the hold buffers are 0.19%.
 
+Tree builder crash
+------------------
+
+Without ``-no_insertion_delay`` the tree builder stops with signal 11 in ``odb::dbBTerm::getBBox``, called
+from ``cts::LatencyBalancer::balanceLatencies``. On the placed database of run third-pass the crash came
+after 56 s, and at the fault the object pointer was null: the balancer had taken the first block terminal of
+``synth_clk``, which has none. The synthesizer's LEF declares ``clk_out`` as ``USE CLOCK``, and the database
+treats such a pin as clocked, so it finds no driver on ``synth_clk`` and the balancer assumes that the clock
+enters at a port. The same crash came with none of the tree stage's rewiring of ``chan_clk`` and the SRAM
+pins, and the five-cell design of tests/cts_crash (a macro with a ``USE CLOCK`` output, a buffer, a register
+and a clock gate with one register) reproduces it in 5 s. With that output set to ``SIGNAL`` the tree builds.
+A plain buffer output flagged as clocked crashes the same way, so the fault is the tool's missing check and
+not the macro.
+
+With ``clk_out`` set to ``SIGNAL`` around ``clock_tree_synthesis``, a trial of the whole tree stage on the
+same placed database (4 threads, 602 s, not routed) balanced the tree itself better (register spread at SS
+68.4 ps against 265.3 ps straight after the builder), but the stage ended worse than the release layout:
+
+=============================================== ================= =================
+Tree stage figure                               release layout    balancing on
+=============================================== ================= =================
+register skew at SS, FF (ps)                    73.5, 49.4        102.0, 72.3
+mean register insertion at SS (ps)              408.8             488.4
+``chan_clk`` less mean at SS, FF (ps)           -15.2, +1.8       +7.7, +15.6
+setup WNS at SS, hold WNS at FF (ps)            +9.1, +9.2        +2.1, +8.4
+=============================================== ================= =================
+
+With balancing the builder gives the clock gate a branch of its own off ``clock_root``, and the stage's step
+that moves the gate up the tree searches only the register tree, so the gated registers stayed 31 ps early.
+The balancing therefore needs that step reworked before it can replace ``-no_insertion_delay``, and it is
+left for later work.
+
 Not checked
 -----------
 
