@@ -50,7 +50,7 @@ Regions
 =================== =================================== ====================================================
 Region              x, y                                Contents
 =================== =================================== ====================================================
-synthesizer         0 to 55, 0 to 55                    ``u_synth`` at (4.992, 4.992), 5 um keep-out
+synthesizer         0 to 55, 0 to 55                    ``u_synth`` at (5.000, 4.992), 5 um keep-out
 west strip          0 to 15, 55 to top                  ``det_*`` and ``chan_clk`` pins, input registers
 alignment column    15 to 23.36, top - 100.8 to top     three buffers stacked and abutted, pins east
 correlator          23.36 to the lookup block, 97 up    funnels and correlator
@@ -96,12 +96,16 @@ Instances                           Macro              Orient Place
 ``u_history`` ``u_fifo``            fakeram7_2048x39   R0     history column, flush with the bottom edge, which
                                                               leaves 14 um above it and a channel of at least
                                                               10 um on its west side
-``u_synth``                         freq_synth         R0     (4.992, 4.992)
+``u_synth``                         freq_synth         R0     (5.000, 4.992)
 =================================== ================== ====== =================================================
 
 The lookup block stands 10 um west of the history, because the history's pins face that channel over the
 whole macro height. The calibration pair's top is level with the lowest table, and it must stay above the
 keep-out and at least 10 um above the south row, which is what fixes the west stack.
+
+Like every macro, the synthesizer's y origin is rounded down to the M4 track grid, so it stands 4.992 um
+above the south edge. Its 5 um keep-out therefore reaches 0.008 um beyond the block's south edge, which the
+top must keep clear.
 
 Pins
 ----
