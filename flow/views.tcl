@@ -21,6 +21,10 @@ proc liberty_pins {cell} {
   return [lsort $pins]
 }
 
+proc arrival {vertex edge side} {
+  return [[sta::vertex_worst_arrival_path_rf $vertex $edge $side] arrival]
+}
+
 if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
   # the block's abstract
   foreach lef [concat $::env(CELL_LEFS) $views/$top.lef] {
@@ -151,7 +155,9 @@ if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
   }
 
   # Constraints are read from a copy without set_driving_cell, because write_timing_model would count the
-  # input drive into the input arcs, where the top counts it again. The integration SDC gets the drive back.
+  # input drive into the input arcs, where the top counts it again. The output load is left on chan_clk alone
+  # for the same reason: write_timing_model adds its load index to the load already on the port. The
+  # integration SDC gets the drive and the load back.
   set copies $build/views_constraints
   file mkdir $copies
   set drive {}
@@ -163,6 +169,9 @@ if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
     foreach line $lines {
       if {[regexp {^\s*set_driving_cell\s} $line]} {
         lappend drive $line
+      } elseif {[regexp {^\s*set_load\s.*\[all_outputs\]} $line]} {
+        lappend drive $line
+        lappend kept [string map {{[all_outputs]} {[get_ports chan_clk]}} $line]
       } else {
         lappend kept [string map [list "source constraints/" "source $copies/"] $line]
       }
@@ -180,6 +189,9 @@ if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
   close $handle
   if {[string match "*set_driving_cell*" $written]} {
     error "views: an input drive is left in $copies/$name.sdc"
+  }
+  if {[regexp {set_load[^\n]*get_ports \{(?!chan_clk\})} $written]} {
+    error "views: an output load is left in $copies/$name.sdc"
   }
   if {$corner eq "SS"} {
     set handle [open $views/$top.sdc w]
@@ -202,12 +214,16 @@ if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
   set port_vertex [lindex [[sta::get_port_pin [get_ports chan_clk]] vertices] 0]
   foreach load $loads {
     set load_vertex [lindex [$load vertices] 0]
+    set fork_vertex [lindex [[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] vertices] 0]
     foreach edge {rise fall} {
-      foreach side {min max} {
-        set wire [[sta::vertex_worst_arrival_path_rf $load_vertex $edge $side] arrival]
-        set branch [[sta::vertex_worst_arrival_path_rf $port_vertex $edge $side] arrival]
-        set_assigned_delay -net -$edge -$side -from $source -to $load [sta::time_sta_ui [expr {$wire - $branch}]]
-      }
+      # The early register edge is taken against the late chan_clk edge and the late one against the early,
+      # as a flat analysis does, less the spread up to the clock mux output that both paths share. Pairing
+      # early with early would credit the branch and the tree with a spread that they do not share.
+      set shared [expr {[arrival $fork_vertex $edge max] - [arrival $fork_vertex $edge min]}]
+      set early [expr {[arrival $load_vertex $edge min] - [arrival $port_vertex $edge max] + $shared}]
+      set late [expr {[arrival $load_vertex $edge max] - [arrival $port_vertex $edge min] - $shared}]
+      set_assigned_delay -net -$edge -min -from $source -to $load [sta::time_sta_ui $early]
+      set_assigned_delay -net -$edge -max -from $source -to $load [sta::time_sta_ui $late]
     }
   }
   set period [sta::time_sta_ui [$clock period]]
