@@ -16,6 +16,7 @@ trial-cts           284d2f1  global route -26.8    -432.1   -2.5      0         
 first-pass          6ceec86  sign-off     -11.1    -11.1    -9.4      0         0     19,994     54,404
 second-pass         c2dad89  sign-off     -7.7     -21.4    -1.9      0         0     19,979     \-
 third-pass          b9871e6  sign-off     +17.1    0        +0.1      0         0     19,976     \-
+closure             b75dfdf  sign-off     +17.1    0        +0.1      0         0     19,976     \-
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 Area is all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
@@ -23,7 +24,7 @@ Area is all instance area (cells, taps and macros). Cells count every instance, 
 run was made from the same flow before the parameter was set, in a build folder of its own.
 
 runs/signoff.csv holds the sign-off command's main figures, written by ``signoff run --record`` on the
-third-pass-signoff run; later runs are compared with it.
+closure-signoff run; later runs are compared with it.
 
 Records:
 
@@ -35,3 +36,7 @@ Records:
 - second-pass.rst: the grid over the SRAMs, SRAM clock buffers and port buffers, one make signoff from a
   clean clone, the remaining VSS drop and detector input misses, and the ECO stage that now routes.
 - third-pass.rst: the denser grid and the hold repair that keeps the setup margin; every check passes.
+- thin-hold.rst: why the 10 ps hold margin of the flow did not survive routing on the two thinnest paths.
+- clock-tree.rst: the routed clock tree at SS and FF, the hold buffers, and the tree builder's crash.
+- closure.rst: the locked outline goal, a clean-clone rebuild that repeated the layout byte for byte with
+  lock passing, and the corrected hand-off models.

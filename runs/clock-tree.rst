@@ -9,6 +9,9 @@ belong to that database and are measured again on any later rebuild. The command
     make report-hold-buffers CHECK_DB=<third-pass build>/final.odb BUILD_DIR=<scratch> CHECK_THREADS=2 \
       POWER_TABLE=build/signoff/third-pass/power/instances.tsv
 
+The same two reports on the database of run closure, which rebuilt this layout byte for byte, gave the same
+figures to the last digit.
+
 The tree report runs one OpenROAD session per corner (``-threads 2``, about 50 s each). Each session reads
 the corner's Liberty as the flow loads it, the database, the corner's hand-off SPEF from the views folder
 beside the database, and the functional SDC with the tree built and the clocks propagated. Insertion is the
