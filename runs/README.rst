@@ -17,6 +17,7 @@ first-pass          6ceec86  sign-off     -11.1    -11.1    -9.4      0         
 second-pass         c2dad89  sign-off     -7.7     -21.4    -1.9      0         0     19,979     \-
 third-pass          b9871e6  sign-off     +17.1    0        +0.1      0         0     19,976     \-
 closure             b75dfdf  sign-off     +17.1    0        +0.1      0         0     19,976     \-
+release-1.0         64336b9  sign-off     +17.1    0        +0.1      0         0     19,976     \-
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 Area is all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
@@ -40,3 +41,4 @@ Records:
 - clock-tree.rst: the routed clock tree at SS and FF, the hold buffers, and the tree builder's crash.
 - closure.rst: the locked outline goal, a clean-clone rebuild that repeated the layout byte for byte with
   lock passing, and the corrected hand-off models.
+- release-1.0.rst: the release run with the release bars, from a clean clone of the release commit.

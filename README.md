@@ -17,11 +17,13 @@ doc/design_review.rst and, for chip integration, doc/integration.rst.
 
 ### Release 1.0
 
-Release 1.0 is the commit that adds this section. It is signed off by run release-1.0, one `make signoff
+Release 1.0 is commit 64336b9, signed off by run release-1.0 (runs/release-1.0.rst): one `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone of that commit beside the locked limits, with THREADS = 8 and
-SIGNOFF_CORES = 10; runs/release-1.0.rst records its verdict and time once it has ended. The RTL is frozen
-at commit a05b9f9, and the layout is that of run third-pass, which run closure rebuilt byte for byte (the
-same DEF and netlist). The hand-off models are those of the corrected views script (commit afaa0fe).
+SIGNOFF_CORES = 10, which ended in SIGNOFF PASS with the release bars (29 checks passed, lock among them, on
+an empty pending list) and every own check passing, in 131 minutes from an empty build folder. Its figures
+equal the table below to the last digit. The RTL is frozen at commit a05b9f9, and the layout is that of run
+third-pass, which runs closure and release-1.0 rebuilt byte for byte (the same DEF and netlist). Later
+commits change only the records of that run.
 
 Estimated, not measured: every SRAM timing arc rests on the kit's typical-only Liberty derated by 10% at SS
 and FF; the SRAM power counts each macro by its Liberty and again by the specification's figure, so power
@@ -80,7 +82,7 @@ the whole command with `--record` on that build (runs/closure.rst).
 | chan_clk latency match | within 25 ps, SS and FF | -16.4 ps at SS, -1.2 ps at FF | check-clock-pin |
 | scan shift through every chain | all 8 chains | pass on the final netlist | check-scan |
 | no unknown control output after reset | none | pass, 457 cycles after release | check-four-state |
-| register clock skew, routed | figure | 63.9 ps at SS, 53.4 ps at FF | make report-clock-tree |
+| register clock skew, routed | figure | 63.9 ps at SS, 53.4 ps at FF | make report-clock-tree on the closure build |
 
 Closed: the specification and review tables, the RTL (frozen), the testbench, the synthesizer's views,
 constraints in both modes, the flow from synthesis to GDS, the hand-off views, the project's own checks on
