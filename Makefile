@@ -51,7 +51,6 @@ place_SETTINGS = $(SETUP_SLACK_MARGIN_PS)
 cts_SETTINGS = $(CTS_BUFFER) $(MIN_CLOCK_ROUTING_LAYER) $(HOLD_SLACK_MARGIN_PS) $(CHAN_CLK_TOLERANCE_PS) \
   $(CHAN_CLK_MAX_BUFFERS) $(SETUP_SLACK_MARGIN_PS)
 route_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(MIN_CLOCK_ROUTING_LAYER)
-eco_SETTINGS = $(SETUP_SLACK_MARGIN_PS) $(HOLD_SLACK_MARGIN_PS) $(MIN_BUF_CELL_AND_PORTS) $(ROUTING_LAYER_ADJUSTMENT)
 finish_SETTINGS = $(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY) $(KLAYOUT_TECH)
 
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -59,7 +58,7 @@ COMMON_INPUTS = flow/common.tcl $(CONSTRAINTS) $(SRAM_LIBS) $(MACRO_LEFS) \
   $(call synth_view,ss) $(call synth_view,tt) $(call synth_view,ff)
 
 # stage order, each with its script, checkpoint and extra inputs
-STAGES = synth floorplan pdn global_place place cts route eco finish
+STAGES = synth floorplan pdn global_place place cts route finish
 synth_SCRIPT = flow/synth.tcl
 synth_OUTPUT = $(BUILD_DIR)/synth.v
 synth_INPUTS = flow/synth.tcl $(DESIGN_FILES) $(filter-out $(LIB_DIR)/%,$(SS_LIBS)) $(SRAM_LIBS) $(call synth_view,ss)
@@ -75,14 +74,12 @@ cts_PREVIOUS = place
 cts_INPUTS = flow/cts.tcl $(COMMON_INPUTS)
 route_PREVIOUS = cts
 route_INPUTS = flow/route.tcl $(COMMON_INPUTS)
-eco_PREVIOUS = route
-eco_INPUTS = flow/eco.tcl $(COMMON_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 finish_PREVIOUS = route
 finish_INPUTS = flow/finish.tcl $(COMMON_INPUTS)
 $(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_SCRIPT = flow/$(s).tcl)$(eval $(s)_OUTPUT = $(BUILD_DIR)/$(s).odb))
 finish_OUTPUT = $(BUILD_DIR)/final.odb
 
-.PHONY: eco gds-picture readme-picture signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
+.PHONY: gds-picture readme-picture signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
 
 all: place
 
@@ -152,15 +149,17 @@ gds-picture:
 	  PICTURE_SHOWN="30 40 50 60 70 100 235" PICTURE_PNG=$(GDS_PICTURE_PNG) klayout -zz -r scripts/gds_picture.py
 	@echo "gds-picture: $(GDS_PICTURE_PNG)"
 
-# outline picture of the routed database for the README: rows, macros by role, keep-out and pin sides
+# outline picture of the routed database for the README: rows, macros by role, keep-out and pin sides. The
+# picture names the database by its path in the checkout, given as README_SOURCE when it is drawn from a copy.
 README_BOXES ?= $(BUILD_DIR)/layout.boxes
 README_SVG ?= doc/layout.svg
+README_SOURCE ?= $(BUILD_DIR)/final.odb
 readme-picture:
 	@mkdir -p $(dir $(README_BOXES))
 	CHECK_DB=$(BUILD_DIR)/final.odb PICTURE_BOXES=$(README_BOXES) \
 	  $(call openroad_command,scripts/layout_outline.tcl) > $(basename $(README_BOXES)).log 2>&1
-	PICTURE_BOXES=$(README_BOXES) PICTURE_SVG=$(README_SVG) python3 scripts/layout_svg.py
-	@echo "readme-picture: $(README_SVG) from $(BUILD_DIR)/final.odb"
+	PICTURE_BOXES=$(README_BOXES) PICTURE_SOURCE=$(README_SOURCE) PICTURE_SVG=$(README_SVG) python3 scripts/layout_svg.py
+	@echo "readme-picture: $(README_SVG) from $(README_SOURCE)"
 
 clean-stamps:
 	rm -rf $(STAMP_DIR)
@@ -170,29 +169,42 @@ openroad-script:
 	$(call openroad_command,$(SCRIPT))
 
 # continuous integration, as the README gives it: the bench with coverage and mutants, the flow through
-# global placement with its checks, and the early sign-off of the constraints and taps on the placed database
+# global placement with its checks, the early sign-off of the constraints and taps on the placed database,
+# and the bench of the release 1.1 patch on its patched copy
 SIGNOFF_CORES ?= 8
 ci:
 	signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-views
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/mrc.toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out build/signoff/ci-$(ECO_NAME) -j $(SIGNOFF_CORES)
 
-# the whole sign-off: GDS and views from the checkpoints, the command in both modes, then the own checks on
-# the routed design; every check runs, and the target fails if any of them failed
+# The whole sign-off of both releases: release 1.0 from the checkpoints, then the release 1.1 ECO on its routed
+# database, each with its GDS and views, the command and the own checks on its routed design. Every check
+# runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/mrc
+SIGNOFF_ECO_OUT ?= build/signoff/$(ECO_NAME)
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS = check-views check-final-floorplan check-keepout check-clock-pin check-cells check-scan check-four-state
-signoff: finish views
+
+# arguments: configuration, build folder, output folder, flags, RTL folder
+define signoff_level
+signoff run $(1) -D build=$(2) --out $(3) -j $(SIGNOFF_CORES) $(4) > $(2)/logs/signoff.log 2>&1 || status=1; \
+tail -3 $(2)/logs/signoff.log; \
+for check in $(OWN_CHECKS); do \
+  $(MAKE) --no-print-directory $$check BUILD_DIR=$(2) CHECK_DB=$(2)/final.odb SCAN_CHECK_DB=$(2)/final.odb \
+    CHECKS_DIR=$(2)/checks FOUR_STATE_RTL=$(5) > $(2)/logs/$$check.log 2>&1 \
+    && echo "signoff: $(notdir $(2)) $$check passed" || { echo "signoff: $(notdir $(2)) $$check FAILED"; status=1; }; \
+done
+endef
+
+signoff: finish views eco views-eco1
 	@status=0; \
-	signoff run signoff/mrc.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  > $(LOG_DIR)/signoff.log 2>&1 || status=1; \
-	tail -3 $(LOG_DIR)/signoff.log; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb SCAN_CHECK_DB=$(BUILD_DIR)/final.odb \
-	    > $(LOG_DIR)/$$check.log 2>&1 && echo "signoff: $$check passed" || { echo "signoff: $$check FAILED"; status=1; }; \
-	done; \
+	$(call signoff_level,signoff/mrc.toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),rtl); \
+	$(call signoff_level,signoff/$(ECO_NAME).toml,$(ECO_DIR),$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_FLAGS),$(ECO_SRC)/rtl); \
 	exit $$status
 
 check-views:
@@ -204,3 +216,4 @@ check-final-floorplan:
 
 include scripts/checks.mk
 include flow/views.mk
+include eco/eco.mk

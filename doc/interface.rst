@@ -102,7 +102,8 @@ are cleared only by reset.
 =========== ==================== ====== ============ ========================================================
 Address     Name                 Access Reset        Fields
 =========== ==================== ====== ============ ========================================================
-0x0000      ``ID``               RO     0x4D524301   block identifier
+0x0000      ``ID``               RO     0x4D524302   block identifier and release (0x4D524301 in release
+                                                     1.0)
 0x0001      ``CONTROL``          RW     0            [0] armed, [1] tracking enable, [2] engine enable,
                                                      [3] automatic weights
 0x0002      ``STATUS``           RO     \-           [0] lock (synchronized), [1] armed, [2] engine busy,
@@ -131,6 +132,9 @@ Address     Name                 Access Reset        Fields
 0x0038      ``RETURN_COUNT``     RO     0            [15:0] decision beats since arming, wraps
 0x0040      ``SYNTH_CONTROL``    RW     0x0000042C   [5:0] feedback divider, [10:8] charge-pump trim;
                                                      reset only by ``rst_n``; a write resets the block
+0x0041      ``LOCK_LOSSES``      RO     0            [15:0] falls of synchronized lock that reset the
+                                                     block (see Losses of lock); reset only by ``rst_n``;
+                                                     from release 1.1
 0x8000+     ``TABLE``            WO     identity     one table byte, see below
 =========== ==================== ====== ============ ========================================================
 
@@ -179,15 +183,49 @@ reset the synthesizer. Its minimum length is 32 ``ref_clk`` periods (1.28 us).
 The internal reset is also asserted by a write to ``SYNTH_CONTROL``, in the cycle in which the write takes
 effect, and two to three cycles after the synthesizer's ``lock`` falls. After a ``SYNTH_CONTROL`` write it
 is held for at least 128 ``clk`` cycles, longer than the synthesizer's longest time to drop ``lock`` after a
-control change (two reference periods, 80 ns, which is 64 cycles at the lowest setting of 800 MHz). It is
+control change (two reference periods, 80 ns, which is 88 cycles at the highest setting of 1.1 GHz). It is
 then released after 32 consecutive cycles of synchronized ``lock``. The same release rule holds at power-up
 and after loss of lock.
 
 While the internal reset is asserted, ``llr_valid`` and ``llr_resp`` are low, no beat or decision is
-accepted, and every register except ``SYNTH_CONTROL`` returns to its reset value. After the release the
+accepted, and every register except ``SYNTH_CONTROL`` and ``LOCK_LOSSES`` returns to its reset value. After the release the
 block initializes for exactly 256 cycles: every histogram bank word is written to zero and every table word
 to the identity map. The first beat is accepted in the cycle after initialization ends. ``SYNTH_CONTROL``
 accepts writes only once initialization has ended after the last ``rst_n``, and never while ``scan_mode``
 is high.
 
 The identity map gives every context of bin b the value {b, 2'b10}, the midpoint of the bin.
+
+Losses of lock
+~~~~~~~~~~~~~~
+
+``LOCK_LOSSES`` counts the losses of lock that reset the block, so that firmware can tell afterwards that
+the block was reset by the synthesizer and that beats and responses were lost. It is present from release
+1.1, whose ``ID`` ends in 02. In release 1.0 the address is unmapped and reads 0, and ``ID`` ends in 01.
+
+A fall of the synchronized lock is a cycle in which it is low after a cycle in which it was high. The count
+rises by one at the edge that ends such a cycle, and saturates at 65535, unless one of these holds in that
+cycle:
+
+- ``scan_mode`` is high.
+- The reset from ``rst_n`` has not yet passed the reset synchronizer (the first two edges after ``rst_n``
+  rises).
+- The internal reset is asserted and has not been released since the last ``rst_n`` or the last taken
+  ``SYNTH_CONTROL`` write. The relock after a write, and a fall before the first release after ``rst_n``,
+  are therefore never counted.
+
+The count therefore rises for a fall while the block runs, while it initializes (the 256 cycles after a
+release), and while the internal reset is still held after an earlier loss of lock, so two losses in a row
+count two. A ``SYNTH_CONTROL`` write asserts the internal reset at edge 1 of its beat, so a fall in the cycle
+that ends at edge 1 counts, and a fall in any later cycle before the release does not. The synchronizer
+takes two to three cycles, so a ``lock`` that falls two to three cycles before edge 1 may be counted or not.
+``LOCK_LOSSES`` keeps its value through the internal reset and is cleared only by ``rst_n``,
+asynchronously, at once, and it holds 0 while ``rst_n`` is low whatever ``lock`` does. While ``scan_mode``
+is high the count holds its value unless ``rst_n`` clears it. Scan shift changes the flops that see a fall,
+so after ``scan_mode`` falls the count is defined only after an ``rst_n`` pulse that begins after
+``scan_mode`` has fallen.
+
+A read of ``LOCK_LOSSES`` follows the response-slot rule of the other registers (see LLR output and
+responses). A loss of lock resets the block, so the read that returns a count is sent after the
+initialization that follows the loss has ended. The first beat accepted after that initialization may
+already be such a read, and it returns the count including that loss.

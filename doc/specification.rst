@@ -178,10 +178,19 @@ The synthesizer runs from power-up and is not reset by ``rst_n``. Its control pi
 ``SYNTH_CONTROL``, reset asynchronously by ``rst_n`` alone, kept out of scan, and written only after
 initialization and never with ``scan_mode`` high. The reset rules are given in the Interface document.
 Registers that need a reset value take the internal reset synchronously, so that they can be scanned. The
-exceptions, reset asynchronously, are ``SYNTH_CONTROL``, its write permission flag, the internal reset
-flop, the reset synchronizer and the output flags ``llr_valid`` and ``llr_resp``. The ``SYNTH_CONTROL``
-flops and the permission flag are cleared by the ``rst_n`` pin itself rather than through the
-synchronizer, because a synchronizer that powers up low gives no edge to reset them from.
+exceptions, reset asynchronously, are ``SYNTH_CONTROL``, its write permission flag, ``LOCK_LOSSES`` and
+its two flops that see a fall (from release 1.1), the internal reset flop, the reset synchronizer and the output flags ``llr_valid`` and
+``llr_resp``. The ``SYNTH_CONTROL`` flops, the permission flag and ``LOCK_LOSSES`` are cleared by the
+``rst_n`` pin itself rather than through the synchronizer, because a synchronizer that powers up low gives
+no edge to reset them from.
+
+``LOCK_LOSSES`` sees a fall of the synchronized lock by comparing it with its value one cycle earlier. A flag
+tells a deliberate reset from one that a loss of lock asserted. It is set while the synchronized ``rst_n``
+is low and by a taken ``SYNTH_CONTROL`` write, which take priority, and cleared at any other edge at which
+the internal reset is released. The flag blocks a count only while the internal reset is asserted. The
+previous-value flop and the flag are reset asynchronously by ``rst_n`` like the count, and take the value
+that they hold at the release from the synchronized ``rst_n``, so the release changes none of them. The
+counting rule is given in the Interface document (Losses of lock).
 
 A ``SYNTH_CONTROL`` write is taken at edge 1 of its beat, where the internal reset is asserted, and the
 synthesizer pins change at edge 2. The write permission is also cleared by a taken write and while
@@ -216,7 +225,8 @@ Instance            Module                       Function
 =================== ============================ ===========================================================
 ``u_synth``         ``freq_synth``               frequency synthesizer (black box)
 ``u_clock_mux``     ``mrc_clock_mux``            functional or scan clock
-``u_synth_ctrl``    ``mrc_synth_ctrl``           ``SYNTH_CONTROL``, lock synchronizer, internal reset
+``u_synth_ctrl``    ``mrc_synth_ctrl``           ``SYNTH_CONTROL``, lock synchronizer, internal reset,
+                                                 ``LOCK_LOSSES``
 ``u_ingress``       ``mrc_ingress``              input registers, bypass registers, beat classification,
                                                  protocol error count
 ``u_cfg``           ``mrc_cfg``                  packet decode, registers, response data, initialization,
@@ -294,6 +304,7 @@ table address and data                            context, byte
 ``swap_pending``
 ``reset_n``                 synth_ctrl    \-      internal reset
 ``lock_sync``               synth_ctrl    \-      synchronized lock
+``lock_losses[15:0]``       synth_ctrl    \-      ``LOCK_LOSSES`` contents (from release 1.1)
 ``fb_div``, ``cp_trim``     synth_ctrl    \-      synthesizer control pins
 =========================== ============= ======= ======================================================
 

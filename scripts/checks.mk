@@ -8,8 +8,9 @@ SCAN_CHECK_DB ?= $(BUILD_DIR)/place.odb
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/scan_shift_sim.sh $(SCAN_CHECK_DB) $(CHECKS_DIR)/scan
 
+FOUR_STATE_RTL ?= rtl
 check-four-state:
-	scripts/four_state_sim.sh $(CHECKS_DIR)/four_state
+	scripts/four_state_sim.sh $(CHECKS_DIR)/four_state $(FOUR_STATE_RTL)
 
 # keep-out, clock pin and cell checks on the routed design, by default the finished database
 .PHONY: check-keepout check-clock-pin check-cells

@@ -1,0 +1,123 @@
+source flow/common.tcl
+
+read_libraries
+read_db $build/patched.odb
+set block [ord::get_db_block]
+
+set new_cells {}
+set clock_peers [dict create]
+set handle [open $build/eco_cells.txt]
+while {[gets $handle line] >= 0} {
+  switch [lindex $line 0] {
+    register - added {
+      lappend new_cells [lindex $line 1]
+    }
+    clock {
+      dict set clock_peers [lindex $line 1] [lrange $line 2 end]
+    }
+  }
+}
+close $handle
+
+# Each new cell starts at the mean of the placed pins that it connects to, taken again until every cell has a
+# place; the legalizer then moves it to the nearest free site.
+proc pin_neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [$peer isPlaced]} {
+        lappend points [$peer getLocation]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend points [list [$box xMin] [$box yMin]]
+      }
+    }
+  }
+  return $points
+}
+set unplaced [lmap name $new_cells {$block findInst $name}]
+for {set round 0} {[llength $unplaced] && $round < 20} {incr round} {
+  set waiting {}
+  set placed {}
+  foreach inst $unplaced {
+    set points [pin_neighbours $inst]
+    if {![llength $points]} {
+      lappend waiting $inst
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend placed $inst [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+  }
+  foreach {inst x y} $placed {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced]} {
+  error "eco: [llength $unplaced] new cells have no placed neighbour"
+}
+
+# only the new cells move
+set is_new [dict create]
+foreach name $new_cells {
+  dict set is_new $name 1
+}
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    dict set status $inst PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst value} $status {
+  $inst setPlacementStatus $value
+}
+check_placement -verbose
+
+# New registers hang on the leaf of the nearest register on the same clock net of the patched netlist, at
+# most four on one leaf, so that no leaf's slew and delay move far from the tree's.
+set leaf_loads [dict create]
+dict for {name peers} $clock_peers {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach peer $peers {
+    set other [$block findInst $peer]
+    if {$other eq "NULL" || ([dict exists $leaf_loads [[$other findITerm CLK] getNet]]
+        && [dict get $leaf_loads [[$other findITerm CLK] getNet]] >= 4)} {
+      continue
+    }
+    lassign [$other getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no register of $name's clock is in the database"
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  dict incr leaf_loads $leaf
+  puts "eco: $name on [$leaf getName], beside [$best getName] ([expr {$best_distance / 1000.0}] um)"
+}
+global_connect
+
+write_db $build/placed.odb
