@@ -83,3 +83,43 @@ C5    serious  With the synthesizer at the die corner, its      The synthesizer 
                keep-out on the west and south lies outside the  reserved 55 x 55 um corner.
                block, where the block cannot hold it.
 ===== ======== ================================================ ============================================= ==============================
+
+Release 1.1 review
+------------------
+
+``LOCK_LOSSES`` was specified first and read against the rest of the specification before its RTL was
+written. Each row gives the case worked through and the change made to the text, which the RTL then
+followed.
+
+===== ======== ================================================ ============================================= ==============================
+Row   Severity Failing case                                     Change                                        Covered by
+===== ======== ================================================ ============================================= ==============================
+L1    serious  The deliberate-reset flag was set by a taken     The set takes priority over the clear.        test=synth
+               write and cleared where the reset is released,
+               both in the write's own cycle. Had the clear
+               won, every write that changes the setting would
+               count one loss.
+L2    minor    Read literally, the flag blocked a count in the  The flag blocks a count only while the        test=synth
+               first cycle after a release, which the Interface internal reset is asserted.
+               document counts.
+L3    minor    "The last event that asserted the reset" made a  A fall is not counted while the reset has     test=reset, test=synth
+               second fall during the relock after ``rst_n``    not been released since the last ``rst_n`` or
+               count, against the next sentence.                taken ``SYNTH_CONTROL`` write.
+L4    minor    "The very cycle of a write" was tied to no edge. A fall in the cycle that ends at edge 1        test=synth
+                                                                counts and a later one does not; a ``lock``
+                                                                that falls two to three cycles before edge 1
+                                                                may go either way.
+L5    minor    The register row said "losses that asserted the  The row counts falls of synchronized lock     test=synth
+               reset" and the purpose "``chan_clk`` stopped",   that reset the block, with the section's
+               but two losses in a row count two and a short    rule.
+               dip counts without stopping the clock.
+L6    minor    After scan shift the fall-detecting flops hold   The count is defined only after an ``rst_n``  test=scan
+               shifted data, so "defined again after ``rst_n``" pulse that begins after ``scan_mode`` falls,
+               could be met by a pulse during test, and "held"  and ``rst_n`` clears it in scan mode too.
+               clashed with the asynchronous clear.
+L7    minor    Release 1.0 reads 0 at 0x0041, so firmware could ``ID`` is 0x4D524302 from release 1.1.       every run (register reads)
+               not tell an absent register from no loss.
+L8    minor    The 128-cycle hold after a write was justified   The text gives 88 cycles at 1.1 GHz; 128      test=synth
+               by 64 cycles at 800 MHz; 80 ns is 88 cycles at   still covers 92 with the synchronizer.
+               1.1 GHz.
+===== ======== ================================================ ============================================= ==============================

@@ -1,0 +1,71 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds ``LOCK_LOSSES`` (Interface document, Losses of lock) and changes ``ID`` to 0x4D524302. It
+is built as an ECO on the routed database of release 1.0, which stays signed off and is rebuilt by make
+exactly as before. The checkout's rtl/ and tb/ hold release 1.0. The changes of release 1.1 are the patches
+eco/rtl.patch (RTL) and eco/tb.patch (testbench and reference model), which make applies to a copy under
+build/mrc_eco1/src. eco/design.json points the sign-off at that copy, and signoff/mrc_eco1.toml is the
+release's sign-off configuration, with the same locked limits as release 1.0, a ``[frozen]`` table and the
+targets below.
+
+Stage
+-----
+
+Each step is a session of its own with a checkpoint in build/mrc_eco1, and runs again when the content of
+its inputs changes.
+
+=============== ======================= ==============================================================
+Step            Script                  Work
+=============== ======================= ==============================================================
+eco-sources     eco/eco.mk              copy of rtl/ and tb/ with the patches applied
+eco-synth       flow/synth.tcl          the frozen synthesis script on the patched copy
+eco-patch       eco/patch.tcl           changed register cones copied into the routed database of
+                                        release 1.0, dead gates removed
+eco-place       eco/place.tcl           new cells placed with every start cell locked, new registers
+                                        hung on the nearest clock leaves
+eco-route       eco/route.tcl           repair on extracted wires, the touched nets routed again
+eco-finish      flow/finish.tcl         the frozen finish script: fill, supply pins, DEF, netlist,
+                                        abstract and GDS
+=============== ======================= ==============================================================
+
+No tool computes a functional patch, so the patch step compares the two netlists register by register.
+Registers keep their names through synthesis, and a register that synthesis names by number is a copy of a
+named register with the same inputs, so it is named after that register. A register is changed when it is
+new, or when it lies in a unit that the patch changes (``u_cfg``, ``u_synth_ctrl``) and the leaves of its
+input cones (registers, macro pins, ports and constants) differ. The gates of each changed register's cones
+are copied from the new netlist into the database under new names (``eco1_cell_*``, nets ``eco1_net_*``),
+with each leaf taken from the database: a register's or macro's own output, an input port after its port
+buffer, or a new tie cell. A cell that then drives no load is removed, and its inputs are looked at in
+turn. Outside the patched units the new synthesis can keep or drop a redundant input of a cone; such a
+register keeps its gates, and the sign-off's equivalence check compares it with the new netlist.
+
+The new registers have an asynchronous reset, like ``SYNTH_CONTROL``, so they stay out of the scan chains by
+the same rule as every such flop, and the chains of release 1.0 are unchanged. Each new register hangs on
+the leaf net of the nearest register of its clock, at most four on one leaf.
+
+The routing step reads parasitics extracted from the placed database, in a session of its own, for every
+net that the patch left alone, and the placement estimate for the nets that it touched. It repairs setup to
+a margin of 12 ps with new buffers only and hold to 10 ps, with no start cell resized away from its place or
+moved. Cells that the repair adds take the prefix ``eco1_``. Only new and resized cells are legalized. The
+wires of every touched net are removed, the global router routes those nets again, and the detailed router
+routes them over the kept wires.
+
+Targets
+-------
+
+============================ ========== ==============================================================
+Figure                       Target     Basis
+============================ ========== ==============================================================
+``cells_moved``              0          no start cell moves; the ECO's own cells are named in
+                                        ``[frozen] except``
+``setup_slack_ns``           +0.010     the margin is not given away: release 1.0 passed setup by
+                                        17.1 ps, and 10 ps covers the estimate on the new nets
+``hold_slack_ns``            +0.005     release 1.0 passed hold by 0.1 ps and 1.2 ps, on nets where the
+                                        global-route estimate was optimistic against extraction; the
+                                        ECO repairs on extracted wires to 10 ps, so 5 ps is left for
+                                        the estimate on the wires that it adds
+============================ ========== ==============================================================
+
+Every locked limit of release 1.0 holds for release 1.1 as well, and every own check runs on the ECO's
+database.
