@@ -209,6 +209,56 @@ unmutated RTL, pin by pin in every cycle, over about 25 million cycles of random
 length and phase and forced losses of lock, showed no difference for either mutant and a difference at once
 for a mutant that the bench catches. That comparison is not part of the repository.
 
+Release 1.1
+-----------
+
+The testbench of release 1.1 is the same testbench with eco/tb.patch applied, and it runs against the
+patched RTL through signoff/mrc_eco1.toml. It keeps the twelve runs. The reference model keeps the count,
+a flag for a reset asserted by ``rst_n`` or a ``SYNTH_CONTROL`` write, and its own view of the
+synthesizer's lock, and the bench tells it of ``rst_n`` falling and rising, clock restarts and forced losses
+of lock. Every run reads ``LOCK_LOSSES`` with the other registers, the unmapped-address list reads 0x0042 in
+place of 0x0041, and every check of the count also compares it with a literal value.
+
+=================================================== ============================================================ =========
+Case                                                Run and step                                                 Expected
+=================================================== ============================================================ =========
+one loss in mid-traffic, read after the             test=synth, forced loss, then every register read            1
+re-initialization
+writes that change the setting                      test=synth, the trim change, and 0x528 and back to 0x42C     0 added
+``rst_n`` alone                                     test=synth, ``rst_n`` with the count at 7                    0
+``rst_n`` with a loss while it is low, and a loss   test=synth, both orders                                      0
+then ``rst_n``
+two losses in a row                                 test=synth, the second 8 edges after the relock              +2
+a loss in the initialization after a loss, and      test=synth, 150 edges after the relock or the release        +2, 1
+after ``rst_n``
+a loss in the hold after a write of the same        test=synth, 40 edges after the write                         0 added
+setting
+the first accepted beat reads the count             test=synth, a read of 0x0041 in every cycle of reset and     with the
+                                                    initialization; only the first accepted one is answered      loss
+saturation                                          test=synth, last step: 65,534 losses, then 1, then 3 more,   65534,
+                                                    then ``rst_n``                                               65535,
+                                                                                                                 65535, 0
+a loss with ``scan_mode`` high                      test=scan, in functional capture                             0
+=================================================== ============================================================ =========
+
+Saturation needs a relock after each loss, about nine reference periods, so it adds 23.6 ms of simulated
+time and about 0.88 million clock edges to test=synth, whose watchdog is 30 ms. It runs in CI as part of
+test=synth, and can also run alone as ``+test=lock_saturate``. The twelve runs took 25.2 s together at
+``-j 4`` (11.8 s before the change), within the 40 s that the sign-off allows.
+
+The model stops a run as a testbench fault where the specification allows either outcome: a loss of lock
+inside the window in which the internal reset is released after ``rst_n`` or a write, and a
+``SYNTH_CONTROL`` write within four edges of a counted loss. Each was seen to stop a run on stimulus made
+for it. Not exercised, because the outcome is open or the cycle cannot be placed from the pins: a fall in
+the cycle that ends at edge 1 of a write, a fall in the first two edges after ``rst_n`` rises or inside a
+release window, and the count straight after scan shift.
+
+On the release 1.0 RTL the patched testbench fails, first on ``ID`` (test=synth, output after edge 1343:
+expected 4d524302, seen 4d524301) and, with the old ``ID`` expected, on the new register (test=synth, the
+read of 0x0041 sampled at edge 7770: expected 1, seen 0). On the release 1.1 RTL, ``signoff run
+signoff/mrc_eco1.toml --only lock,design,bench,coverage`` passes: all twelve runs, 99.7% of lines and 99.3%
+of branches, and nothing in ``mrc_synth_ctrl`` is left uncovered.
+
 Not covered
 -----------
 

@@ -61,7 +61,7 @@
      output logic [5:0]  fb_div,
      output logic [2:0]  cp_trim
  );
-@@ -118,6 +119,43 @@
+@@ -118,6 +119,42 @@
          end
      end
  
@@ -91,8 +91,7 @@
 +        end
 +    end
 +
-+    assign lock_lost = pin_reset_n && !scan_mode && lock_previous && !lock_sync
-+        && (reset_n || !relock_requested);
++    assign lock_lost = !scan_mode && lock_previous && !lock_sync && (reset_n || !relock_requested);
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
