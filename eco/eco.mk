@@ -29,12 +29,13 @@ eco-sources:
 	  mv $(ECO_STAMPS)/sources.key.new $(ECO_STAMPS)/sources.key && echo "eco-sources: $(ECO_SRC) patched"; \
 	fi
 
-# A step runs again when the content of its inputs or the key of the step before it changed.
+# A step runs again when the content of its inputs or the key of the step before it changed. The patched
+# copy counts by the content of its files, so a change to the testbench alone builds nothing again.
 define eco_step_rule
 $(1): $(2)
 	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS) $(ECO_DIR)/reports
 	@for f in $(3); do test -f $$$$f || { echo "$(1): missing input $$$$f"; exit 1; }; done
-	@{ sha256sum $(3); echo '$(5)'; $(foreach previous,$(2),$(if $(filter eco-%,$(previous)),cat $(ECO_STAMPS)/$(previous).key;)) } \
+	@{ sha256sum $(3); echo '$(5)'; $(foreach previous,$(filter-out eco-sources,$(2)),$(if $(filter eco-%,$(previous)),cat $(ECO_STAMPS)/$(previous).key;)) } \
 	  | sha256sum | cut -d' ' -f1 > $(ECO_STAMPS)/$(1).key.new
 	@if [ -f $(4) ] && cmp -s $(ECO_STAMPS)/$(1).key.new $(ECO_STAMPS)/$(1).key; then \
 	  echo "$(1): up to date"; rm -f $(ECO_STAMPS)/$(1).key.new; \

@@ -59,10 +59,11 @@ proc touched_nets {} {
 set touched [touched_nets]
 puts "eco: [llength $touched] nets changed by the patch and the placement"
 
-# Extracted parasitics of every net that the patch left alone, from a session of its own (the extractor
-# rewrites the wires that it reads, which the detailed router would take for broken). The touched nets are
-# dropped from the SPEF, so that they keep the placement estimate in place of a wire that misses their new
-# pins.
+# Extracted parasitics, from a session of its own, because the extractor rewrites the wires that it reads,
+# which the detailed router would take for broken. The resizer refuses the placement estimate once a SPEF
+# has been read (EST-0104), so the nets that the patch added, and the buffers that the repair adds, carry no
+# wire in this session: their loads see the driver's pin, and the repair margins stand for their wires. A
+# touched net keeps its extracted wire, which misses only its new pins.
 file delete $build/eco_placed.spef
 exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) << "
   read_db $build/placed.odb
@@ -70,50 +71,8 @@ exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) << "
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $build/eco_placed.spef
 " >@ stdout 2>@ stderr
-
-proc filter_spef {source target dropped_names} {
-  set dropped [dict create]
-  foreach name $dropped_names {
-    dict set dropped $name 1
-  }
-  set input [open $source]
-  set output [open $target w]
-  set names [dict create]
-  set section ""
-  set skipping 0
-  set removed 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*NAME_MAP} $line]} {
-      set section map
-    } elseif {[regexp {^\*(PORTS|D_NET)} $line]} {
-      set section nets
-    }
-    if {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)} $line -> index name]} {
-      dict set names $index $name
-    }
-    if {[regexp {^\*D_NET\s+(\S+)} $line -> reference]} {
-      set name [expr {[dict exists $names $reference] ? [dict get $names $reference] : $reference}]
-      set skipping [dict exists $dropped $name]
-      incr removed $skipping
-    }
-    if {!$skipping} {
-      puts $output $line
-    }
-    if {$skipping && [regexp {^\*END} $line]} {
-      set skipping 0
-    }
-  }
-  close $input
-  close $output
-  return $removed
-}
-set dropped [filter_spef $build/eco_placed.spef $build/eco_kept.spef $touched]
-puts "eco: $dropped touched nets dropped from the extracted parasitics"
-
-# The estimate covers every net, and the SPEF then replaces it on every net that it holds.
-estimate_parasitics -placement
-read_spef -corner ss $build/eco_kept.spef
-read_spef -corner ff $build/eco_kept.spef
+read_spef -corner ss $build/eco_placed.spef
+read_spef -corner ff $build/eco_placed.spef
 report_stage eco_placed
 
 foreach inst [$block getInsts] {
@@ -214,4 +173,4 @@ write_spef $build/eco_routed.spef
 read_spef -corner ss $build/eco_routed.spef
 read_spef -corner ff $build/eco_routed.spef
 report_stage eco_routed
-file delete $build/eco_placed.spef $build/eco_kept.spef $build/eco_routed.spef
+file delete $build/eco_placed.spef $build/eco_routed.spef

@@ -17,7 +17,7 @@
    localparam logic [15:0] A_TABLE = 16'h8000;
  
    localparam logic [1:0] OP_NOP = 2'd0;
-@@ -165,6 +166,18 @@
+@@ -165,6 +166,20 @@
    longint      return_count;
    logic [10:0] synth_control;
  
@@ -30,13 +30,15 @@
 +  longint      deliberate_restart;
 +  longint      deliberate_hold;
 +  longint      last_counted_fall;
++  longint      release_edge;
++  bit          lock_losses_open;
 +  bit          last_pin_low;
 +  bit          last_scan;
 +
    // memories
    logic [7:0]  table_entry [3][4][64][8];
    int          agree [3][2][8][64];
-@@ -405,6 +418,16 @@
+@@ -405,6 +420,18 @@
      masked_responses = 0;
      llr_words_out = 0;
      synth_control = SYNTH_RESET;
@@ -48,12 +50,14 @@
 +    deliberate_restart = -1;
 +    deliberate_hold = -1;
 +    last_counted_fall = -1000000;
++    release_edge = -1;
++    lock_losses_open = 0;
 +    last_pin_low = 0;
 +    last_scan = 0;
      clear_state(1);
      /* verilator unroll_disable */
      for (int i = 0; i < 16; i++) begin
-@@ -442,6 +465,88 @@
+@@ -442,6 +469,126 @@
  
    function automatic void go_offline();
      state = ST_OFFLINE;
@@ -97,6 +101,7 @@
 +    last_scan = scan;
 +    if (pin_low) begin
 +      lock_losses = 0;
++      lock_losses_open = 0;
 +      if (!last_pin_low)
 +        lock_losses_known = 1;
 +      deliberate = 1;
@@ -125,9 +130,29 @@
 +  function automatic void lock_fall(longint m, bit scan);
 +    longint low;
 +    longint high;
++    longint given_release;
++    given_release = release_edge;
++    release_edge = -1;
++    if (given_release >= 0 && (m < given_release - 8 || m > given_release + 8))
++      violation("the release edge given by the bench belongs to another loss of lock");
++    if (lock_losses_open)
++      violation("loss of lock while the count of an earlier one is still open");
 +    if (scan)
 +      return;
-+    if (deliberate) begin
++
++    // with the release edge known, the synchronized lock is first low in the cycle that starts at
++    // edge m + 2 or m + 3, and a fall in that cycle counts unless the reset is still asserted there
++    if (deliberate && given_release >= 0) begin
++      if (m + 3 < given_release)
++        return;
++      if (m + 2 < given_release) begin
++        lock_losses_open = 1;
++        lock_losses_known = 0;
++        return;
++      end
++      deliberate = 0;
++    end
++    else if (deliberate) begin
 +      release_window(low, high);
 +      if (m + 4 < low)
 +        return;
@@ -139,10 +164,27 @@
 +    end
 +    lock_losses = saturate16(lock_losses + 1);
 +    last_counted_fall = m;
++  endfunction
++
++  // the release edge of the deliberate reset under way, found by the bench from an identical trial
++  function automatic void set_release_edge(longint edge_index);
++    release_edge = edge_index;
++  endfunction
++
++  // a count left open by a fall two to three cycles before the release, settled by a read
++  function automatic bit resolve_lock_losses(int value);
++    bit allowed;
++    allowed = lock_losses_open && (value == lock_losses || value == saturate16(lock_losses + 1));
++    lock_losses_open = 0;
++    if (allowed) begin
++      lock_losses = value;
++      lock_losses_known = 1;
++    end
++    return allowed;
    endfunction
  
    function automatic bit awaiting();
-@@ -583,6 +688,7 @@
+@@ -583,6 +730,7 @@
        A_WORD_COUNT: value = {16'd0, word_count[15:0]};
        A_RETURN_COUNT: value = {16'd0, return_count[15:0]};
        A_SYNTH: value = {21'd0, synth_control};
@@ -150,7 +192,7 @@
        default: value = '0;
      endcase
      return value;
-@@ -626,6 +732,7 @@
+@@ -626,6 +774,7 @@
        A_HISTORY_DISCARDS: if (event_near(EV_DISCARDS, snapshot, 24, 4)) mask = '0;
        A_ARM_REFUSED: if (event_near(EV_REFUSED, snapshot, 2, 0)) mask = '0;
        A_HALVINGS: if (event_near(EV_HALVINGS, snapshot, 24, 4)) mask = '0;
@@ -158,7 +200,7 @@
        A_WORD_COUNT: begin
          if (event_near(EV_WORDS, snapshot, 8, 4) || word_count > 65535)
            mask = '0;
-@@ -1332,6 +1439,7 @@
+@@ -1332,6 +1481,7 @@
      end
      if (state == ST_RESET && accept_edge >= 0 && now >= accept_edge) begin
        state = ST_RUN;
@@ -166,7 +208,7 @@
      end
  
      // register writes of the previous beat
-@@ -1339,8 +1447,18 @@
+@@ -1339,8 +1489,18 @@
        write_pending = 0;
        if (write_address == A_SYNTH) begin
          if (!in.scan_mode) begin
@@ -188,15 +230,19 @@
        else
 --- a/tb/tb_mrc.sv
 +++ b/tb/tb_mrc.sv
-@@ -18,6 +18,7 @@
+@@ -18,6 +18,11 @@
    localparam int PROBE_LLR = 0;
    localparam int PROBE_READ = 1;
    localparam int PROBE_WRITE = 2;
 +  localparam int PROBE_LOSSES = 3;
++
++  localparam int RELEASE_PIN = 0;
++  localparam int RELEASE_WRITE = 1;
++  localparam int RELEASE_RELOCK = 2;
  
    // pins
    logic        ref_clk;
-@@ -113,7 +114,9 @@
+@@ -113,7 +118,9 @@
    pins_in_t  sampled [HISTORY];
    pins_out_t seen [HISTORY];
    logic [1:0] reset_marks [HISTORY];
@@ -206,7 +252,7 @@
  
    // reset bookkeeping
    bit        rst_fell;
-@@ -209,16 +212,30 @@
+@@ -209,16 +216,30 @@
      realtime t;
      t = $realtime;
      edge_count = edge_count + 1;
@@ -239,7 +285,7 @@
        if (awaiting)
          release_pin = edge_count;
      end
-@@ -425,6 +442,8 @@
+@@ -425,6 +446,8 @@
      if (e - LAG >= 1 && !finished) begin
        longint m;
        m = e - LAG;
@@ -248,7 +294,7 @@
        if (reset_marks[m % HISTORY][0])
          model.request_reset(m, m, 1);
        if (reset_marks[m % HISTORY][1])
-@@ -586,13 +605,13 @@
+@@ -586,13 +609,13 @@
  
    // registers that every read-back pass covers
    task automatic do_read_all_registers();
@@ -265,7 +311,7 @@
      /* verilator unroll_disable */
      for (int i = 0; i < $size(addresses); i++)
        do_read_async(addresses[i]);
-@@ -602,7 +621,7 @@
+@@ -602,7 +625,7 @@
    task automatic do_read_unmapped();
      logic [15:0] addresses [16];
      addresses = '{16'h0004, 16'h000F, 16'h001B, 16'h001F, 16'h0024, 16'h002B, 16'h002F, 16'h0039,
@@ -274,7 +320,7 @@
      /* verilator unroll_disable */
      for (int i = 0; i < $size(addresses); i++)
        do_read_async(addresses[i]);
-@@ -624,6 +643,7 @@
+@@ -624,6 +647,7 @@
        case (probe)
          PROBE_LLR: do_llr_random();
          PROBE_READ: do_read_async(guard % 2 == 0 ? A_RETURN_COUNT : A_STATUS);
@@ -282,7 +328,7 @@
          default: do_write_reg(A_WEIGHT, 32'(guard & 255));
        endcase
        guard++;
-@@ -680,6 +700,61 @@
+@@ -680,6 +704,135 @@
      do_await_accept(probe);
    endtask
  
@@ -341,30 +387,110 @@
 +    do_await_accept(probe);
 +  endtask
 +
++  // A reset by rst_n or by a SYNTH_CONTROL write, with a LOCK_LOSSES read in every cycle until a beat is
++  // accepted. The release is referred to the first edge after rst_n rises, to edge 1 of a write that keeps
++  // the setting, or to the clock restart after a write that changes it, and lies 257 edges before the first
++  // accepted beat. With lead set, lock falls 0.3 ns after the edge that comes 'lead' cycles before the
++  // release that an earlier trial with the same stimulus found 'offset' edges after the reference.
++  task automatic do_release_trial(int kind, logic [10:0] value, int lead, int offset, output int found);
++    longint reference;
++    longint target;
++    bit forced;
++    int guard;
++    reference = NONE;
++    target = NONE;
++    forced = 0;
++
++    // each trial starts on the same phase of ref_clk, so that a relock takes the same number of edges
++    @(posedge ref_clk);
++    do_idle(1);
++    if (kind == RELEASE_PIN) begin
++      fork
++        rst_pulse(32.0 * ref_period);
++      join_none
++    end
++    else begin
++      logic [7:0] tag;
++      do_send_packet(OP_WRITE, A_SYNTH, {21'd0, value}, tag);
++      reset_event(edge_count + 4);
++      release_hold = edge_count + 2;
++      synth_value = value & 11'h73F;
++      if (kind == RELEASE_WRITE)
++        reference = release_hold;
++    end
++
++    // the executor resumes 0.1 ns after each edge, with edge_count on that edge
++    guard = 0;
++    do begin
++      do_read_async(A_LOCK_LOSSES);
++      if (reference == NONE && kind == RELEASE_PIN && release_pin != NONE)
++        reference = release_pin;
++      if (reference == NONE && kind == RELEASE_RELOCK && release_restart != NONE)
++        reference = release_restart;
++      if (lead >= 0 && reference != NONE && target == NONE) begin
++        target = reference + offset - lead;
++        model.set_release_edge(reference + offset);
++      end
++      if (!forced && target != NONE && edge_count == target) begin
++        forced = 1;
++        fork
++          begin
++            #0.2;
++            freq_synth_control_pkg::force_unlock = 1'b1;
++            #3.0;
++            freq_synth_control_pkg::force_unlock = 1'b0;
++          end
++        join_none
++      end
++      guard++;
++      if (guard > 40000) begin
++        fail("no beat accepted after the reset");
++        break;
++      end
++    end while (awaiting);
++
++    found = int'(last_accept - 257 - reference);
++    if (reference == NONE)
++      fail("no release reference seen");
++    else if (lead < 0)
++      $display("release trial: reference edge %0d, release at edge %0d (+%0d)", reference, last_accept - 257, found);
++    else if (!forced)
++      fail($sformatf("lock not forced low: target edge %0d passed before the reference %0d was seen", target, reference));
++    else
++      $display("release trial: reference edge %0d, release expected at edge %0d, lock forced low after edge %0d",
++               reference, reference + offset, target);
++  endtask
++
    task automatic measure_period(int edges, real expected_ns, string where);
      realtime start;
      real average;
-@@ -916,6 +991,9 @@
+@@ -916,6 +1069,10 @@
    localparam int C_READER = 22;
    localparam int C_TRACK_BURST = 23;
    localparam int C_TRACK_WINDOWS = 24;
 +  localparam int C_LOSE_LOCK_CHAIN = 25;
 +  localparam int C_UNLOCK = 26;
 +  localparam int C_LOSE_LOCK_SCAN = 27;
++  localparam int C_RELEASE_TRIAL = 28;
  
    int          command_op;
    longint      command_a;
-@@ -975,6 +1053,9 @@
+@@ -975,6 +1132,14 @@
          C_READER: do_reader_traffic(int'(command_a), int'(command_b), int'(command_c));
          C_TRACK_BURST: do_track_burst();
          C_TRACK_WINDOWS: do_track_windows(int'(command_a), 1'(command_b));
 +        C_LOSE_LOCK_CHAIN: do_lose_lock_chain(int'(command_a), int'(command_b), 1'(command_c), int'(command_data));
 +        C_UNLOCK: do_unlock_pulse(command_real);
 +        C_LOSE_LOCK_SCAN: do_lose_lock_in_scan(int'(command_a));
++        C_RELEASE_TRIAL: begin
++          int found;
++          do_release_trial(int'(command_a), 11'(command_b), int'(command_c), int'(command_data), found);
++          command_result = 32'(found);
++        end
          default: fail("unknown command");
        endcase
        ->command_done;
-@@ -1083,6 +1164,27 @@
+@@ -1083,6 +1248,42 @@
      command(C_TRACK_WINDOWS, windows, read_back, 0, '0, 0.0);
    endtask
  
@@ -380,6 +506,11 @@
 +    command(C_LOSE_LOCK_SCAN, probe, 0, 0, '0, 0.0);
 +  endtask
 +
++  task automatic release_trial(int kind, logic [10:0] value, int lead, int offset, output int found);
++    command(C_RELEASE_TRIAL, kind, value, lead, 96'(offset), 0.0);
++    found = int'(command_result);
++  endtask
++
 +  // the model checks every read, the literal value guards the model itself
 +  task automatic expect_lock_losses(int expected, string where);
 +    logic [31:0] value;
@@ -389,10 +520,30 @@
 +      fail($sformatf("LOCK_LOSSES %s is %0d, expected %0d", where, value, expected));
 +  endtask
 +
++  // a count that the specification leaves open between two values, taken from the read
++  task automatic expect_lock_losses_either(int low, string where, output int seen);
++    logic [31:0] value;
++    read_reg(A_LOCK_LOSSES, value);
++    seen = int'(value);
++    $display("LOCK_LOSSES %s: %0d", where, value);
++    if (!model.resolve_lock_losses(int'(value)) || (value !== 32'(low) && value !== 32'(low + 1)))
++      fail($sformatf("LOCK_LOSSES %s is %0d, expected %0d or %0d", where, value, low, low + 1));
++  endtask
++
    // runs
  
    task automatic power_up(int probe);
-@@ -1769,6 +1871,7 @@
+@@ -1756,6 +1957,9 @@
+ 
+   task automatic run_synth();
+     logic [31:0] value;
++    int offset;
++    int losses;
++    int found;
+     power_up(PROBE_LLR);
+     read_all_registers();
+ 
+@@ -1769,6 +1973,7 @@
      mixed_traffic(500, 5);
      synth_write(11'h52C, PROBE_LLR);
      read_reg(A_SYNTH, value);
@@ -400,7 +551,7 @@
      measure_period(440, ref_period / 44.0, "after a trim change");
  
      // 1.0 GHz and back
-@@ -1778,16 +1881,49 @@
+@@ -1778,16 +1983,88 @@
      mixed_traffic(1000, 5);
      read_all_registers();
      synth_write(11'h42C, PROBE_READ);
@@ -447,10 +598,49 @@
 +    lose_lock_chain(1, 150, 1, PROBE_LOSSES);
 +    expect_lock_losses(1, "after a loss in the initialization that follows rst_n");
 +
++    // A fall of the synchronized lock in the first cycle after the release counts, also when the reset
++    // came from rst_n or a SYNTH_CONTROL write. A first trial finds the release edge, then identical ones
++    // drop lock 'lead' cycles before it. With a synchronizer of two to three cycles a loss with lead 2
++    // always counts, one with lead 3 may go either way, and one with lead 4 falls while the reset holds.
++    mixed_traffic(200, 5);
++    release_trial(RELEASE_WRITE, 11'h42C, -1, 0, offset);
++    expect_lock_losses(1, "after a write of the same setting");
++    losses = 1;
++    /* verilator unroll_disable */
++    for (int lead = 4; lead > 0; lead--) begin
++      mixed_traffic(200, 5);
++      release_trial(RELEASE_WRITE, 11'h42C, lead, offset, found);
++      if (lead == 3) begin
++        expect_lock_losses_either(losses, "after a loss 3 cycles before the release of a write", losses);
++      end
++      else begin
++        if (lead < 3)
++          losses++;
++        expect_lock_losses(losses, $sformatf("after a loss %0d cycles before the release of a write", lead));
++      end
++    end
++
++    mixed_traffic(200, 5);
++    release_trial(RELEASE_PIN, 11'h0, -1, 0, offset);
++    expect_lock_losses(0, "after rst_n");
++    mixed_traffic(200, 5);
++    release_trial(RELEASE_PIN, 11'h0, 4, offset, found);
++    expect_lock_losses(0, "after a loss 4 cycles before the release of rst_n");
++    mixed_traffic(200, 5);
++    release_trial(RELEASE_PIN, 11'h0, 2, offset, found);
++    expect_lock_losses(1, "after a loss 2 cycles before the release of rst_n");
++
++    mixed_traffic(200, 5);
++    release_trial(RELEASE_RELOCK, 11'h52C, -1, 0, offset);
++    expect_lock_losses(1, "after a trim change");
++    mixed_traffic(200, 5);
++    release_trial(RELEASE_RELOCK, 11'h42C, 2, offset, found);
++    expect_lock_losses(2, "after a loss 2 cycles before the release of a trim change");
++
      // rst_n and loss of lock together, in both orders
      fork
        begin
-@@ -1803,6 +1939,10 @@
+@@ -1803,6 +2080,10 @@
      while (!awaiting)
        llr_random();
      await_accept(PROBE_READ);
@@ -461,7 +651,7 @@
      mixed_traffic(200, 5);
      fork
        begin
-@@ -1818,6 +1958,7 @@
+@@ -1818,6 +2099,7 @@
      while (!awaiting)
        llr_random();
      await_accept(PROBE_LLR);
@@ -469,7 +659,7 @@
  
      // rst_n during the hold that follows a control write
      mixed_traffic(200, 5);
-@@ -1847,6 +1988,9 @@
+@@ -1847,6 +2129,9 @@
      read_all_registers();
      measure_period(440, ref_period / 44.0, "after rst_n recovered the setting");
      mixed_traffic(500, 5);
@@ -479,7 +669,7 @@
    endtask
  
    task automatic run_scan();
-@@ -1870,6 +2014,11 @@
+@@ -1870,6 +2155,11 @@
      mixed_traffic(300, 5);
      read_all_registers();
  
@@ -491,7 +681,7 @@
      // shift with random stimulus, control write packets among it
      model.go_offline();
      scan_en = 1'b1;
-@@ -1901,6 +2050,30 @@
+@@ -1901,6 +2191,30 @@
      mixed_traffic(500, 5);
    endtask
  
@@ -522,7 +712,7 @@
    task automatic run_workload();
      logic [31:0] value;
      power_up(PROBE_READ);
-@@ -1975,8 +2148,11 @@
+@@ -1975,8 +2289,11 @@
    endfunction
  
    // watchdog
@@ -535,7 +725,7 @@
      fail("watchdog: the run did not end");
      finish_run();
    end
-@@ -1987,6 +2163,7 @@
+@@ -1987,6 +2304,7 @@
      last_edge_time = 0.0;
      nominal_period = 0.909;
      restarts = 0;
@@ -543,7 +733,7 @@
      rst_fell = 0;
      rst_rose = 0;
      unlock_rose = 0;
-@@ -2019,6 +2196,7 @@
+@@ -2019,6 +2337,7 @@
        sampled[i] = '0;
        seen[i] = '0;
        reset_marks[i] = '0;
@@ -551,7 +741,7 @@
      end
      latency_max = 0;
      truth_checked = 0;
-@@ -2070,6 +2248,7 @@
+@@ -2070,6 +2389,7 @@
      seed = 1;
      if ($value$plusargs("seed=%d", seed))
        ;
@@ -559,7 +749,7 @@
      random_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15);
      if (random_state == 0)
        random_state = 1;
-@@ -2108,6 +2287,7 @@
+@@ -2108,6 +2428,7 @@
        "synth": run_synth();
        "scan": run_scan();
        "workload": run_workload();

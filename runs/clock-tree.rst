@@ -89,8 +89,25 @@ all         1,698   3.62     123.8      1.91     0.361      0.26         1.40
 =========== ======= ======== ========== ======== ========== ============ ============
 
 Every hold buffer is a BUFx2_ASAP7_75t_R. The tree stage's checkpoint holds 1,617 of them, as its log
-reports. The routed database holds 81 more from the repair at global route, although that log reports one
-inserted buffer. Against the sign-off's power figure of 185.2 mW the hold buffers are 0.19%.
+reports. The other 81 are added by ``repair_timing -hold`` in the route stage (flow/route.tcl), against the
+global routes, and no later command adds, removes or renames one. The route log gives ``Inserted 1 hold
+buffers`` (RSZ-0032), because that line and the last row of the repair's progress table count only what
+the repair adds after its first pass. Held to its first pass (``-max_passes`` 1), the same repair on the
+same checkpoint adds 79 buffers and reports 79. This was found by replaying the route stage's commands on a
+copy of the rebuilt tree checkpoint and counting instance names after each command; the replay's instance
+list equals that of the routed database. The table counts the database, not the logs, so its figures
+stand. Against the sign-off's power figure of 185.2 mW the hold buffers are 0.19%.
+
+=========================== ======= ========== ======== ======= ==========
+Added by                    Scan    Functional Shared   All     Area (um2)
+=========================== ======= ========== ======== ======= ==========
+tree stage                  539     1,065      13       1,617   117.9
+route stage                 28      52         1        81      5.9
+=========================== ======= ========== ======== ======= ==========
+
+The split was measured on the clean rebuild of release 1.0 made for release 1.1, whose totals equal the
+table above. The 124 buffers of the second pass and the ECO counts of the first pass come from the same log
+line and were not counted again on their databases, which no longer exist.
 
 Tree builder crash
 ------------------

@@ -23,12 +23,14 @@ Stage               WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Note
 placement           +32.1    0        +20.0     \-       \-     after repair, 20 ps margin
 clock tree          +9.1     0        +9.2      \-       \-     1,617 hold buffers, as in second-pass
 global route        -6.9     -28.9    -6.8      0        \-     estimated from the global routes
-global route, fixed +13.7    0        +8.4      0        \-     1 more hold buffer (124 in second-pass)
+global route, fixed +13.7    0        +8.4      0        \-     81 more hold buffers, log counts 1
 detailed route      +17.1    0        +0.1      \-       0      extracted, sign-off figures
 =================== ======== ======== ========= ======== ====== =====================================
 
 The tree stage came out as in the second pass to the buffer, so the gain in setup came at global route,
-where the hold repair now declined the buffers that would have cost setup. Detailed routing took 54 minutes
+where the hold repair now keeps the 20 ps setup margin. It added 81 buffers there; the route log reports
+one, because its count leaves out the repair's first pass (runs/clock-tree.rst). The second pass's 124 was
+not counted on its database. Detailed routing took 54 minutes
 at 8 threads (peak 23.6 GB), with 14,142, 1,750, 1,072, 36, 1, 1 and 0 violations after its passes,
 250,592 um of wire and 482,184 vias. Global routing used under 22% of any layer::
 
