@@ -239,6 +239,9 @@ saturation                                          test=synth, last step: 65,53
                                                     then ``rst_n``                                               65535,
                                                                                                                  65535, 0
 a loss with ``scan_mode`` high                      test=scan, in functional capture                             0
+a loss placed at the release, after a write, after  test=synth: a first trial finds the release edge R from the  see below
+``rst_n`` and after a trim change                   first accepted beat (R + 257); an identical second trial
+                                                    makes the synchronized lock first low at R - lead + 2
 =================================================== ============================================================ =========
 
 Saturation needs a relock after each loss, about nine reference periods, so it adds 23.6 ms of simulated
@@ -246,10 +249,47 @@ time and about 0.88 million clock edges to test=synth, whose watchdog is 30 ms. 
 test=synth, and can also run alone as ``+test=lock_saturate``. The twelve runs took 25.2 s together at
 ``-j 4`` (11.8 s before the change), within the 40 s that the sign-off allows.
 
-The model stops a run as a testbench fault where the specification allows either outcome: a loss of lock
-inside the window in which the internal reset is released after ``rst_n`` or a write, and a
-``SYNTH_CONTROL`` write within four edges of a counted loss. Each was seen to stop a run on stimulus made
-for it. Not exercised, because the outcome is open or the cycle cannot be placed from the pins: a fall in
+Every trial of the release case starts 0.1 ns after the clock edge that lines up with a rising ``ref_clk``
+edge, so that a relock takes the same number of edges in every trial. The release came 160 edges after
+edge 1 of a write of the same setting, 33 edges after the first edge after ``rst_n`` rises, and 67 edges
+after the clock restarts following a trim change. ``lock`` is forced low 0.3 ns after edge R - lead, and
+the model is told the outcome only where both synchronizer delays give the same answer: lead 4 is not
+counted, lead 3 may go either way (the RTL does not count it), and leads 2 and 1 count and reset the block
+again (the next first beat comes 290 edges after the following clock restart). This case was added because
+a hand-made mutant that let the deliberate-reset flag block a count after the release survived the other
+runs; it fails on that mutant (test=synth: ``LOCK_LOSSES after a loss 2 cycles before the release of a
+write is 1, expected 2``) and passes on the RTL.
+
+The sign-off's own mutant draw on the release 1.1 configuration (run eco-mutants: 28 of 30 and 20 of 20,
+the same survivors 10 and 18 as release 1.0) placed no mutant in the new logic, so the counter was also
+mutated by hand, one change at a time, and each copy was run through the bench:
+
+============================================ ================================================================
+Change to ``mrc_synth_ctrl``                 Result
+============================================ ================================================================
+the flag's clear takes priority over its set caught, test=synth: ``LOCK_LOSSES after a trim change is 1,
+                                             expected 0``
+a write does not set the flag                caught, test=synth, the same check
+no ``scan_mode`` term in the fall test       caught, test=scan: ``LOCK_LOSSES after a loss of lock with
+                                             scan_mode high is 1, expected 0``
+no saturation                                caught, test=synth: ``LOCK_LOSSES after three more losses is
+                                             2, expected 65535``
+the count also cleared by the internal reset caught, test=synth, the read after one loss (expected 1,
+                                             seen 0)
+the flag blocks a count after the release    survived the first bench; caught by the release case above
+no synchronized-reset term in the fall test  survived: the previous-value flop is already 0 while that
+                                             reset lasts, so the term was redundant and was removed from
+                                             the RTL
+the previous-value flop not cleared while    survives: the flag blocks every count while that reset lasts,
+the synchronized reset lasts                 so no test at the pins can show it; the clear stays, because
+                                             it makes the flop's D input equal its reset value when
+                                             ``rst_n`` is released, as for the other flops on ``rst_n``
+============================================ ================================================================
+
+Outside the release case, the model stops a run as a testbench fault where the specification allows either
+outcome: a loss of lock inside the window in which the internal reset is released after ``rst_n`` or a
+write, and a ``SYNTH_CONTROL`` write within four edges of a counted loss. Each was seen to stop a run on
+stimulus made for it. Not exercised, because the outcome is open or the cycle cannot be placed from the pins: a fall in
 the cycle that ends at edge 1 of a write, a fall in the first two edges after ``rst_n`` rises or inside a
 release window, and the count straight after scan shift.
 
