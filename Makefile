@@ -201,10 +201,15 @@ for check in $(OWN_CHECKS); do \
 done
 endef
 
+# the two levels are judged side by side, each with SIGNOFF_CORES jobs
 signoff: finish views eco views-eco1
 	@status=0; \
-	$(call signoff_level,signoff/mrc.toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),rtl); \
-	$(call signoff_level,signoff/$(ECO_NAME).toml,$(ECO_DIR),$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_FLAGS),$(ECO_SRC)/rtl); \
+	( status=0; $(call signoff_level,signoff/mrc.toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),rtl); \
+	  exit $$status ) & release_1_0=$$!; \
+	( status=0; $(call signoff_level,signoff/$(ECO_NAME).toml,$(ECO_DIR),$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_FLAGS),$(ECO_SRC)/rtl); \
+	  exit $$status ) & release_1_1=$$!; \
+	wait $$release_1_0 || status=1; \
+	wait $$release_1_1 || status=1; \
 	exit $$status
 
 check-views:

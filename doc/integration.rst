@@ -18,7 +18,8 @@ Views
 
 ``make finish`` writes the routed database, the netlist, the abstract and the GDS to build/mrc/.
 ``make views`` then extracts the routed design once per corner and writes the hand-off views to
-build/mrc/views/, together with copies of the netlist, the abstract and the GDS.
+build/mrc/views/, together with copies of the netlist, the abstract and the GDS. ``make views-eco1`` writes
+the same set for the release 1.1 ECO from its own build folder, build/mrc_eco1/, to build/mrc_eco1/views/.
 
 ======================================== ============ ===================================================
 File                                     Written by   Contents
@@ -30,6 +31,8 @@ build/mrc/mrc.lef                        make finish  abstract
 build/mrc/views/mrc_ss.lib, _tt, _ff     make views   timing model of the block, one per corner
 build/mrc/views/mrc_ss.spef, _tt, _ff    make views   parasitics of the routed design
 build/mrc/views/mrc.sdc                  make views   functional constraints, with the input drive
+build/mrc/views/mrc_func_ss.sdc, ...     make views   constraints of each mode resolved at each corner
+                                                      (see Constraints for the top)
 build/mrc/views/final.v, final.gds,      make views   copies of the files of make finish
 mrc.lef
 ======================================== ============ ===================================================
@@ -371,25 +374,54 @@ analysis and 72.3 ps in the model, so a hold check of the decoder against the mo
 each side of a boundary path, which the sign-off margins above include.
 
 The top closes hold at the boundary with the detector and the decoder on the flat views (final.v with the
-corner's SPEF and constraints/func.sdc), as the block was signed off. A top that times the boundary on the
-models instead adds the measured differences as margin. It adds 6 ps to the setup of every ``det_*`` and
-``dec_*`` input, takes the latest ``llr_valid`` 12 ps later, and takes the earliest output of every ``llr_*``
-port 25 ps earlier at SS and 13 ps earlier at FF.
+corner's SPEF and the corner's functional SDC of the next section), as the block was signed off. A top that
+times the boundary on the models instead adds the measured differences as margin. It adds 6 ps to the setup
+of every ``det_*`` and ``dec_*`` input, takes the latest ``llr_valid`` 12 ps later, and takes the earliest
+output of every ``llr_*`` port 25 ps earlier at SS and 13 ps earlier at FF.
 
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes build/mrc/views/mrc.sdc from the SS session. It holds the functional constraints as the
-sign-off applied them: ``clk`` on ``u_synth/clk_out`` at 909 ps, ``ref_clk`` at 40 ns, ``chan_clk`` generated
-on its port, the uncertainty and derates, ``scan_mode`` and ``scan_en`` at 0, the exceptions for ``rst_n`` and
-the synthesizer's ``lock``, the port budgets, the 10 fF loads and the BUFx4 input drive. It names the block's
-internal pins, so it serves a flat analysis of final.v with the SPEF. The port budgets refer to the clock pin
-of one register at the mean arrival. The sign-off resolves that register in each corner's session, and the SS
-choice (``u_corr.peak_lag_2[6]_reg/CLK``) is the one written. At TT and FF the sign-off chose other registers,
-so a flat analysis at those corners reads constraints/func.sdc, which resolves the register in its own
-session. A top that uses the Liberty models instead creates ``chan_clk`` on the instance pin and sets the
-neighbours' real paths against it. The views hold no shift-mode constraints, and constraints/shift.sdc gives
-them.
+For a flat analysis of final.v with a corner's SPEF, ``make views`` writes the constraints of both modes at
+every corner. They are plain SDC, with numbers in place of the sign-off's procedures, so that OpenSTA reads
+them without the sign-off installation.
+
+=================================== ========== ======
+File                                Mode       Corner
+=================================== ========== ======
+build/mrc/views/mrc_func_ss.sdc     functional SS
+build/mrc/views/mrc_func_tt.sdc     functional TT
+build/mrc/views/mrc_func_ff.sdc     functional FF
+build/mrc/views/mrc_shift_ss.sdc    shift      SS
+build/mrc/views/mrc_shift_tt.sdc    shift      TT
+build/mrc/views/mrc_shift_ff.sdc    shift      FF
+=================================== ========== ======
+
+Each file holds its mode as the sign-off applied it. The functional files hold ``clk`` on ``u_synth/clk_out``
+at 909 ps, ``ref_clk`` at 40 ns, ``chan_clk`` generated on its port, the uncertainty and derates,
+``scan_mode`` and ``scan_en`` at 0, the exceptions for ``rst_n`` and the synthesizer's ``lock``, the port
+budgets, the 10 fF loads and the BUFx4 input drive. The shift files hold ``scan_clk`` at 10 ns, ``scan_mode``
+at 1 and the 4.0 ns port budgets of the Scan section. The sign-off counts each port budget from the clock
+arrival at one register near the mean register arrival, and it chooses that register in each corner's
+session. The resolved files carry the arrival itself, taken in an OpenROAD session with the routed database,
+the corner's extracted parasitics and the propagated tree. It is added to every input delay and taken off
+every output delay, the latest arrival for ``-max`` and the earliest for ``-min``, and the first lines of the
+file name the register and both arrivals. A file is therefore right at its own corner only, and the top
+reads the file of the corner that it times. The files name the block's internal pins, so they serve the flat
+analysis and not the Liberty models.
+
+``make views`` reads every file back in a plain OpenSTA session on final.v with the corner's SPEF. It fails
+on a command that is not SDC, a Tcl variable or procedure, a reference pin or a warning while the file is
+read. It also fails when a setup or hold slack differs by more than 0.1 ps from the slack that the committed
+constraints (constraints/func.sdc or constraints/shift.sdc) give on the routed database at that corner. The
+slacks compared are the WNS and the worst slack of the paths from every input and to every output. On the
+release 1.0 layout, rebuilt from a clean clone, every file agreed with its committed constraints within
+0.001 ps over the 170 ports at SS, TT and FF in both modes (functional setup WNS +17.08 ps at SS, shift hold
+WNS +0.11 ps at FF).
+
+build/mrc/views/mrc.sdc keeps the functional constraints of the SS session with the register as a reference
+pin, which is right at SS only. A top that uses the Liberty models instead creates ``chan_clk`` on the
+instance pin and sets the neighbours' real paths against it.
 
 Reset, initialization and firmware
 ----------------------------------
@@ -512,5 +544,4 @@ The block has not been placed in a top, so no orientation, abutment or bump map 
 synthesizer layout, the package's rules for the synthesizer's bumps and the drop of the package were not
 checked. The models were compared with the flat analysis at SS and FF on the functional ports only, not at
 TT and not on the scan ports, and the differences that remain were measured, not removed. The models were
-read by OpenSTA only. Shift-mode timing at the top was not exercised with the hand-off views, which carry the
-functional mode alone.
+read by OpenSTA only, and so were the resolved SDC files. Shift-mode timing at the top was not exercised.

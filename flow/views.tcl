@@ -1,6 +1,11 @@
+# plain sta keeps set_thread_count in its own namespace
+if {[info commands set_thread_count] eq ""} {
+  interp alias {} set_thread_count {} sta::set_thread_count
+}
 source flow/common.tcl
 set views $::env(HANDOFF_DIR)
-file mkdir $views
+set copies $build/views_constraints
+file mkdir $views $copies
 
 proc liberty_pins {cell} {
   set pins {}
@@ -23,6 +28,59 @@ proc liberty_pins {cell} {
 
 proc arrival {vertex edge side} {
   return [[sta::vertex_worst_arrival_path_rf $vertex $edge $side] arrival]
+}
+
+# plain sta reads no LEF and has its own command for the kit's suppressed warning
+proc read_corner_libraries {corner} {
+  if {[info commands read_lef] ne ""} {
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+      read_lef $lef
+    }
+  } else {
+    suppress_msg 1212
+  }
+  foreach lib [concat $::env(${corner}_LIBS) $::env(SRAM_LIBS) $::env(SYNTH_VIEW_$corner)] {
+    read_liberty $lib
+  }
+}
+
+# latest or earliest arrival of the clock's rising edge at a register clock pin, in ps
+proc clock_arrival {pin clock side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    error "views: no rising edge of $clock reaches [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+# setup and hold WNS, and the worst setup and hold slack of the paths from each input and to each output, in ps
+proc port_figures {} {
+  set figures [dict create setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+  foreach port [get_ports *] {
+    set side [expr {[get_property $port direction] eq "output" ? "-to" : "-from"}]
+    set slacks {}
+    foreach delay {max min} {
+      set ends [find_timing_paths $side $port -path_delay $delay]
+      if {[llength $ends]} {
+        lappend slacks [format %.3f [tcl::mathfunc::min {*}[lmap end $ends {sta::time_sta_ui [$end slack]}]]]
+      } else {
+        lappend slacks none
+      }
+    }
+    dict set figures port [get_full_name $port] $slacks
+  }
+  return $figures
 }
 
 if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
@@ -113,18 +171,171 @@ if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
     }
     set previous $corner
   }
+} elseif {[info exists ::env(VIEW_SDC_CHECK)]} {
+  set file $::env(VIEW_SDC_CHECK)
+  set corner $::env(VIEW_CORNER)
+  set mode $::env(VIEW_MODE)
+  set name ${top}_${mode}_[string tolower $corner]
+  set committed [file tail $::env([string toupper $mode]_SDC)]
+
+  # plain SDC: known commands, object queries and numbers, with no reference pin
+  set commands {current_design create_clock create_generated_clock set_clock_uncertainty set_propagated_clock
+    set_clock_latency set_clock_transition set_clock_groups set_input_delay set_output_delay set_input_transition
+    set_driving_cell set_load set_case_analysis set_timing_derate set_max_delay set_min_delay set_false_path
+    set_multicycle_path set_disable_timing set_max_transition set_max_capacitance set_max_fanout set_units}
+  set handle [open $file]
+  set text [string map [list "\\\n" " "] [read -nonewline $handle]]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    set bare [regsub -all {\[get_(ports|pins|clocks|cells|nets|lib_cells) \{[^\}]*\}\]} $line {}]
+    if {[lindex [split [string trim $line]] 0] ni $commands || [regexp {[][$;]|-reference_pin} $bare]} {
+      error "views: $file is not plain SDC: $line"
+    }
+  }
+
+  # the hand-off netlist and parasitics, then the file, whose every warning fails
+  read_corner_libraries $corner
+  read_verilog $views/final.v
+  link_design $top
+  read_spef $views/${top}_[string tolower $corner].spef
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set messages [sta::redirect_string_end]
+  if {$failed} {
+    error "views: $file: $message"
+  }
+  if {[regexp -line {^(Warning|Error).*$} $messages warning]} {
+    error "views: $file: $warning"
+  }
+
+  # timing against that of the original constraints
+  set resolved [port_figures]
+  set handle [open $copies/$name.figures]
+  set original [read -nonewline $handle]
+  close $handle
+  set tolerance 0.1
+  set worst 0.0
+  set worst_at ""
+  set pairs {}
+  foreach check {setup hold} {
+    lappend pairs $check [dict get $original $check] [dict get $resolved $check]
+  }
+  dict for {port slacks} [dict get $resolved port] {
+    if {![dict exists $original port $port]} {
+      error "views: no timing of $port with $committed"
+    }
+    foreach check {setup hold} was [dict get $original port $port] now $slacks {
+      lappend pairs "$port $check" $was $now
+    }
+  }
+  foreach {what was now} $pairs {
+    if {$was eq $now} {
+      continue
+    }
+    if {![string is double -strict $was] || ![string is double -strict $now]} {
+      error "views: $name.sdc gives $what a slack of $now, $committed $was"
+    }
+    if {abs($now - $was) >= $worst} {
+      set worst [expr {abs($now - $was)}]
+      set worst_at $what
+    }
+  }
+  puts [format "views: %s.sdc read by plain sta on final.v at %s: setup WNS %s ps, hold WNS %s ps (with %s: %s, %s)" \
+    $name $corner [dict get $resolved setup] [dict get $resolved hold] $committed \
+    [dict get $original setup] [dict get $original hold]]
+  foreach port {det_data[0] det_valid dec_valid llr_data[2] llr_valid scan_in[4] scan_out[3]} {
+    lassign [dict get $original port $port] setup hold
+    lassign [dict get $resolved port $port] resolved_setup resolved_hold
+    puts [format "views: %s.sdc %-12s setup %9s ps (%s), hold %9s ps (%s)" $name $port \
+      $resolved_setup $setup $resolved_hold $hold]
+  }
+  if {$worst_at eq ""} {
+    set worst_at "every slack equal"
+  }
+  puts [format "views: %s.sdc largest slack difference %.3f ps (%s) over %d ports and the WNS" $name $worst $worst_at \
+    [dict size [dict get $resolved port]]]
+  if {$worst > $tolerance} {
+    error "views: $name.sdc differs from $committed by more than $tolerance ps"
+  }
+} elseif {[info exists ::env(VIEW_MODE)]} {
+  set corner $::env(VIEW_CORNER)
+  set mode $::env(VIEW_MODE)
+  set name ${top}_${mode}_[string tolower $corner]
+  set sdc $::env([string toupper $mode]_SDC)
+
+  # the corner's libraries and the parasitics that its own session extracted
+  read_corner_libraries $corner
+  read_db $build/final.odb
+  read_spef $views/${top}_[string tolower $corner].spef
+
+  # the mode's constraints as the sign-off reads them, on the propagated tree
+  set ::clock_tree_built 1
+  source $sdc
+  write_sdc -no_timestamp $copies/$name.written.sdc
+
+  # A port delay with a reference pin counts from the clock's arrival at that register, the latest arrival
+  # for -max and the earliest for -min. The arrival is added to input delays and taken off output delays, so
+  # that the file names neither the register nor the procedure that chose it.
+  sta::worst_slack_cmd max
+  set handle [open $copies/$name.written.sdc]
+  set written [string map [list "\\\n" ""] [read -nonewline $handle]]
+  close $handle
+  set lines {}
+  set references {}
+  foreach line [split $written \n] {
+    if {![string match "*-reference_pin*" $line]} {
+      lappend lines $line
+      continue
+    }
+    set pattern {^set_(input|output)_delay (\S+) (-clock \[get_clocks \{([^\}]*)\}\].*)}
+    append pattern { -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$}
+    if {![regexp $pattern $line -> direction delay options clock reference ports]
+        || [regexp {\-clock_fall|_latency_included} $options]} {
+      error "views: $copies/$name.written.sdc has a port delay that is not resolved: $line"
+    }
+    set sides {}
+    foreach side {min max} {
+      if {[regexp " -$side\\M" $options]} {
+        lappend sides $side
+      }
+    }
+    set both [expr {![llength $sides]}]
+    if {$both} {
+      set sides {min max}
+    }
+    foreach side $sides {
+      set latency [clock_arrival [get_pins $reference] $clock $side]
+      dict set references $clock $reference $side [format %.1f $latency]
+      set value [expr {$direction eq "input" ? $delay + $latency : $delay - $latency}]
+      set words [expr {$both ? "$options -$side" : $options}]
+      lappend lines [format "set_%s_delay %.4f %s %s" $direction $value $words $ports]
+    }
+  }
+  set handle [open $views/$name.sdc w]
+  puts $handle "# $sdc at $corner on $build/final.odb, resolved by flow/views.tcl (make views)"
+  dict for {clock pins} $references {
+    dict for {reference arrival} $pins {
+      puts $handle "# port delays of $clock include its arrival at $reference, in ps: [dict get $arrival max] latest,\
+        [dict get $arrival min] earliest"
+    }
+  }
+  puts $handle [join $lines \n]
+  close $handle
+
+  # timing with the original constraints, for the check of the file
+  set handle [open $copies/$name.figures w]
+  puts $handle [port_figures]
+  close $handle
+  puts "views: $views/$name.sdc written"
 } else {
   set corner $::env(VIEW_CORNER)
   set name ${top}_[string tolower $corner]
 
   # the corner's libraries alone
-  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-  }
-  foreach lib [concat $::env(${corner}_LIBS) $::env(SRAM_LIBS) $::env(SYNTH_VIEW_$corner)] {
-    read_liberty $lib
-  }
+  read_corner_libraries $corner
   read_db $build/final.odb
   set block [ord::get_db_block]
 
@@ -158,8 +369,6 @@ if {[info exists ::env(VIEW_CHECK_CORNERS)]} {
   # input drive into the input arcs, where the top counts it again. The output load is left on chan_clk alone
   # for the same reason: write_timing_model adds its load index to the load already on the port. The
   # integration SDC gets the drive and the load back.
-  set copies $build/views_constraints
-  file mkdir $copies
   set drive {}
   foreach file [glob constraints/*] {
     set handle [open $file]

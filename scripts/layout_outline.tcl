@@ -11,7 +11,7 @@ proc corners {box} {
     [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
 }
 
-puts $handle "database [file normalize $::env(CHECK_DB)]"
+puts $handle "database $::env(CHECK_DB)"
 puts $handle "design [$block getName]"
 set die [$block getDieArea]
 puts $handle "die [corners $die]"
