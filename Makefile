@@ -201,8 +201,12 @@ for check in $(OWN_CHECKS); do \
 done
 endef
 
-# the two levels are judged side by side, each with SIGNOFF_CORES jobs
-signoff: finish views eco views-eco1
+# The two levels are judged side by side, each with SIGNOFF_CORES jobs. The views do not feed the command,
+# so with make -j they are written while it runs.
+.PHONY: signoff-levels
+signoff: signoff-levels views
+
+signoff-levels: finish eco-finish
 	@status=0; \
 	( status=0; $(call signoff_level,signoff/mrc.toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),rtl); \
 	  exit $$status ) & release_1_0=$$!; \

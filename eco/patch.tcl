@@ -142,6 +142,27 @@ proc new_cell {master} {
   return $inst
 }
 
+# The copied cones read an existing net through a tap buffer of their own, placed at the net's driver, so that
+# their wires load the buffer and not the net. A critical path through that net then sees one buffer input.
+set taps [dict create]
+proc tap {net} {
+  global taps
+  if {[$net getFirstOutput] eq "NULL"} {
+    return $net
+  }
+  set name [$net getName]
+  if {![dict exists $taps $name]} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]] \
+      eco1_tap_[dict size $taps]]
+    lappend ::created_cells [$buffer getName]
+    set output [new_net]
+    [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]] connect $net
+    [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]] connect $output
+    dict set taps $name $output
+  }
+  return [dict get $taps $name]
+}
+
 # each net of the patched netlist in a changed cone, built once
 array set built {}
 proc build_net {net} {
@@ -150,7 +171,7 @@ proc build_net {net} {
     return $built($net)
   }
   if {![dict exists $new_drivers $net]} {
-    set built($net) [port_net $net]
+    set built($net) [tap [port_net $net]]
     return $built($net)
   }
   lassign [dict get $new_drivers $net] cell pin
@@ -177,7 +198,7 @@ proc build_net {net} {
     if {[$iterm getNet] eq "NULL"} {
       $iterm connect [new_net]
     }
-    set built($net) [$iterm getNet]
+    set built($net) [expr {$cell in $::added ? [$iterm getNet] : [tap [$iterm getNet]]}]
     return $built($net)
   }
   set gate [new_cell $master]
@@ -280,5 +301,6 @@ foreach name $added {
 }
 close $handle
 
-puts "eco: [llength $created_cells] gates added, [llength $removed] dead gates removed, [llength $created_nets] nets added"
+puts "eco: [llength $created_cells] cells added ([dict size $taps] of them tap buffers), [llength $removed] dead gates\
+  removed, [llength $created_nets] nets added"
 write_db $build/patched.odb

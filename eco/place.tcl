@@ -20,9 +20,16 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # Each new cell starts at the mean of the placed pins that it connects to, taken again until every cell has a
-# place; the legalizer then moves it to the nearest free site.
+# place, and a tap buffer at the driver of the net that it taps; the legalizer then moves each to the nearest
+# free site.
 proc pin_neighbours {inst} {
   set points {}
+  if {[string match eco1_tap_* [$inst getName]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] isPlaced]} {
+      return [list [[$driver getInst] getLocation]]
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {

@@ -68,5 +68,8 @@ $(1): libs $(3)
 endef
 
 # release views from the finish stage, and the views of the ECO build from its own finish step
-$(eval $(call views_rule,views,BUILD_DIR,finish))
+# release 1.0 from the flow's checkpoints, release 1.1 from the ECO's; make views builds both
+$(eval $(call views_rule,views-1.0,BUILD_DIR,finish))
 $(eval $(call views_rule,views-eco1,ECO1_BUILD_DIR,eco-finish))
+.PHONY: views
+views: views-1.0 views-eco1
