@@ -142,9 +142,41 @@ proc new_cell {master} {
   return $inst
 }
 
-# The copied cones read an existing net through a tap buffer of their own, placed at the net's driver, so that
-# their wires load the buffer and not the net. A critical path through that net then sees one buffer input.
+# The copied cones read an existing net through a tap cell of their own, placed at the driver of the net
+# that it taps, so that their wires load the tap and not the net. A register's own output is often weak and
+# on a critical path, so the tap is taken where the net's buffers and inverters give the most loads, with an
+# inverter for a tap point of the other polarity.
 set taps [dict create]
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+proc tap_point {net} {
+  set best [list $net 0]
+  set best_loads [load_count $net]
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || [llength [$output getBTerms]]} {
+        continue
+      }
+      set parity [expr {$inverted ^ [string match INV* $master]}]
+      lappend queue [list $output $parity]
+      if {[load_count $output] > $best_loads} {
+        set best [list $output $parity]
+        set best_loads [load_count $output]
+      }
+    }
+  }
+  return $best
+}
 proc tap {net} {
   global taps
   if {[$net getFirstOutput] eq "NULL"} {
@@ -152,12 +184,13 @@ proc tap {net} {
   }
   set name [$net getName]
   if {![dict exists $taps $name]} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]] \
-      eco1_tap_[dict size $taps]]
-    lappend ::created_cells [$buffer getName]
+    lassign [tap_point $net] point inverted
+    set master [expr {$inverted ? "INVx1_ASAP7_75t_R" : [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]}]
+    set cell [odb::dbInst_create $::block [$::db findMaster $master] eco1_tap_[dict size $taps]]
+    lappend ::created_cells [$cell getName]
     set output [new_net]
-    [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]] connect $net
-    [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]] connect $output
+    [$cell findITerm A] connect $point
+    [$cell findITerm Y] connect $output
     dict set taps $name $output
   }
   return [dict get $taps $name]
