@@ -82,16 +82,7 @@ foreach inst [$block getInsts] {
 }
 
 # The global router takes the database's routes as given and routes again the nets that change from here.
-# The nets that the earlier steps changed are marked by connecting one of their pins again.
 global_route -start_incremental
-foreach name $touched {
-  set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
 
 # repair on extracted wires, to margins that cover the estimate on the new nets
 repair_design
@@ -142,16 +133,45 @@ if {[llength $moved]} {
   error "eco: [llength $moved] start cells moved: [lrange $moved 0 9]"
 }
 
-# The router keeps the wires of every other net. Their guides stay too, because without them the router
-# could not repair the nets that it rips up near the new wires.
+# The incremental global router routes only the nets that change in its own session, and the detailed router
+# skips a net without guides, so each touched net is built again here under its own name: its pins move to a
+# new net of the same type and rule, and the old net goes with its wire. The router keeps the wires of every
+# other net, and their guides too, because without them it could not repair the nets that it rips up near
+# the new wires.
+proc renew_net {name} {
+  set old [$::block findNet $name]
+  set net [odb::dbNet_create $::block ${name}_eco1_renewed]
+  $net setSigType [$old getSigType]
+  if {[$old getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$old getNonDefaultRule]
+  }
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$old getBTerms] {
+    $bterm connect $net
+  }
+  odb::dbNet_destroy $old
+  $net rename $name
+}
 set touched [touched_nets]
 foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  renew_net $name
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# every touched net must have guides now, or the detailed router would leave it open
+set unguided {}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] touched nets have no global route: [lrange $unguided 0 9]"
+}
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $reports/eco_antennas.txt
