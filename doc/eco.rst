@@ -36,7 +36,11 @@ new, or when it lies in a unit that the patch changes (``u_cfg``, ``u_synth_ctrl
 input cones (registers, macro pins, ports and constants) differ. The gates of each changed register's cones
 are copied from the new netlist into the database under new names (``eco1_cell_*``, nets ``eco1_net_*``),
 with each leaf taken from the database: a register's or macro's own output, an input port after its port
-buffer, or a new tie cell. A cell that then drives no load is removed, and its inputs are looked at in
+buffer, or a new tie cell. The copied cones read every existing net through a tap cell of their own
+(``eco1_tap_*``), so that their wires load the tap and not the net. The tap is taken where the net's
+buffers and inverters give the most loads, with an inverter for a tap point of the other polarity, because
+a register's own output is often weak and on a critical path (run records ECO first routed run and ECO tap
+run). A cell that then drives no load is removed, and its inputs are looked at in
 turn. Outside the patched units the new synthesis can keep or drop a redundant input of a cone; such a
 register keeps its gates, and the sign-off's equivalence check compares it with the new netlist.
 
@@ -48,8 +52,10 @@ The routing step reads parasitics extracted from the placed database, in a sessi
 net that the patch left alone, and the placement estimate for the nets that it touched. It repairs setup to
 a margin of 12 ps with new buffers only and hold to 10 ps, with no start cell resized away from its place or
 moved. Cells that the repair adds take the prefix ``eco1_``. Only new and resized cells are legalized. The
-wires of every touched net are removed, the global router routes those nets again, and the detailed router
-routes them over the kept wires.
+incremental global router routes only the nets that change in its own session, so every touched net is
+built again there under its own name, with its pins, type and rule, and the old net goes with its wire. The
+step stops if a touched net then has no global route. The detailed router routes those nets over the kept
+wires of every other net.
 
 Targets
 -------
