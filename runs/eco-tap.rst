@@ -14,7 +14,7 @@ The patch step added 933 cells, 283 of them tap buffers, and removed the same 26
     eco: 0 detailed route violations, 1012 cells added, 267 removed, 0 resized, 1551 nets routed again
     eco_routed: setup WNS 9.8 ps, TNS 0.0 ps, hold WNS 8.5 ps
 
-Detailed routing took 33 minutes at 8 threads. The worst path was still the one from
+The routing step took 33 minutes at 8 threads. The worst path was still the one from
 ``u_calib.active_bank_reg``: extracted in a session of its own, the register's QN delay was 96.5 ps against
 91.4 ps in release 1.0, and the next inverter's 43.7 against 41.4 ps. The QN of an SDFHx1 is weak, and one
 BUFx2 input on it, with its wire, cost 5.1 ps. The tap is now taken downstream where the net's buffers give
@@ -45,5 +45,5 @@ Figure                      release 1.0    eco-first       eco-tap
 setup, SS, extracted        +17.1 ps       +7.5 ps         +9.8 ps
 cells added / removed       \-             729 / 267       1,012 / 267
 nets routed again           \-             1,268           1,551 (951 left open)
-detailed route minutes      \-             29.6            33
+routing step minutes        \-             37              33
 =========================== ============== =============== ===============
