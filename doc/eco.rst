@@ -75,3 +75,21 @@ Figure                       Target     Basis
 
 Every locked limit of release 1.0 holds for release 1.1 as well, and every own check runs on the ECO's
 database.
+
+Status
+------
+
+Release 1.1 is not signed off. The best routed runs met hold (+8.5 ps at sign-off in run eco-tap, +9.2 ps in
+the flow's session in run release-1.1-attempt) and moved no start cell, but missed the setup target: +9.8 ps
+with the patch step's nets still unrouted (eco-tap), and -316.4 ps once every net was routed, on the copied
+packet decode that no repair had sized (release-1.1-attempt). The repair before routing sees no wire on the
+new nets, because the resizer refuses the placement estimate once a SPEF has been read (EST-0104). Two ways
+to size the new cells against an estimate after the hold repair were tried in the routing step and both
+stopped the resizer: the global routes as the estimate (RSZ-0074, the incremental router holds whole routes
+only for the nets that it routed in that session), and the placement estimate with the start cells held by
+dont_touch (RSZ-3006, a buffer before loads that include a held cell). A third, which sized freely and then
+gave the resized start cells their masters back, left -189.6 ps on the new flag's copy of the taken-write
+decode, logic that the database already holds at the D input of ``u_synth_ctrl.write_taken_reg``. None of
+the three is in the stage. The next round should reuse an existing register's D net wherever the new
+netlist has the same net in a changed cone, and size only the new cells, before the detailed route.
+

@@ -18,9 +18,14 @@ second-pass         c2dad89  sign-off     -7.7     -21.4    -1.9      0         
 third-pass          b9871e6  sign-off     +17.1    0        +0.1      0         0     19,976     \-
 closure             b75dfdf  sign-off     +17.1    0        +0.1      0         0     19,976     \-
 release-1.0         64336b9  sign-off     +17.1    0        +0.1      0         0     19,976     \-
+eco-first           f9880cc  ECO route    +7.5     0        +8.5      \-        0     \-         \-
+eco-tap             1f2d8d4  sign-off     +9.8     0        +8.5      \-        0     \-         \-
+release-1.1-attempt 0e52aeb  ECO route    -316.4   -1017.7  +9.2      \-        0     \-         \-
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
-Area is all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
+The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)
+except eco-tap, whose figures are the sign-off command's on a layout with the patch nets unrouted. Area is
+all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
 7,152 taps and 23 macros; fill and decap cells are left out. Hold is read before any hold repair, which belongs to the clock tree stage. The LAGS = 64
 run was made from the same flow before the parameter was set, in a build folder of its own.
 
@@ -42,3 +47,8 @@ Records:
 - closure.rst: the locked outline goal, a clean-clone rebuild that repeated the layout byte for byte with
   lock passing, and the corrected hand-off models.
 - release-1.0.rst: the release run with the release bars, from a clean clone of the release commit.
+- eco-first.rst: the first routed run of the release 1.1 ECO, which lost setup on a net that the copied
+  read multiplexer loaded.
+- eco-tap.rst: the second, with tap buffers, whose patch nets were left unrouted by the incremental router.
+- release-1.1-attempt.rst: the first release run of both levels, in which the routed patch nets failed
+  setup, and the two repairs before routing that stopped the resizer.

@@ -15,6 +15,40 @@ doc/design_review.rst and, for chip integration, doc/integration.rst.
 
 ## Status
 
+### Release 1.1 (not signed off)
+
+Release 1.1 adds `LOCK_LOSSES` (0x0041), which counts the losses of lock that reset the block, so that
+firmware can tell afterwards that the neighbours lost `chan_clk` and that beats and responses were lost,
+and changes `ID` to 0x4D524302 so that firmware can tell the releases apart (Interface document, Losses of
+lock). It is built as an ECO on the routed database of release 1.0, which make still rebuilds unchanged:
+the checkout's rtl/ and tb/ hold release 1.0, eco/rtl.patch and eco/tb.patch are applied to a copy in
+build/mrc_eco1/src, and the ECO stage (`make eco`, doc/eco.rst) copies the changed register cones into the
+routed database, removes the dead gates, places only the new cells, repairs on extracted wires and routes
+only the touched nets. Its sign-off configuration is signoff/mrc_eco1.toml, with the same locked limits, a
+`[frozen]` table against the release 1.0 database and the targets below.
+
+Closed for release 1.1: the specification and its review (doc/design_review.rst, rows L1 to L8), the RTL
+and testbench patches, the bench, coverage and mutant draw on the ECO's configuration (in CI), the ECO
+stage's patch, placement and routing steps, and the review findings of release 1.0 (resolved SDC views,
+the picture's path, the route stage's hold buffers).
+
+Open for release 1.1: the routed ECO meets hold but not setup. Run eco-tap measured +9.8 ps against the
+target of +10 ps with the patch step's nets unrouted, and run release-1.1-attempt, with every net routed,
+measured -316.4 ps on the copied packet decode, whose gates the repair before routing could not size
+(runs/release-1.1-attempt.rst). Two ways to size the copied cones against an estimate before the detailed
+route stopped the resizer (RSZ-0074, RSZ-3006), and a third left -189.6 ps on the new flag's copy of the
+taken-write decode; none is in the stage, and the next round is given in doc/eco.rst (Status). runs/signoff.csv has no rows for mrc_eco1 yet, so a release run
+needs a `--record` run of its own first. Release 1.1 has therefore no signed-off layout and no views to hand
+off; chip integration stays on release 1.0.
+
+| Target (release 1.1) | Goal | Release 1.0 | Release 1.1, best run | Check |
+| --- | --- | --- | --- | --- |
+| start cells moved | 0 | \- | 0 (eco-tap, signoff frozen) | signoff goals |
+| setup WNS at SS | at least +10 ps | +17.1 ps | +9.8 ps with the patch nets unrouted (eco-tap); -316.4 ps routed (release-1.1-attempt) | signoff goals |
+| hold, every mode and corner | at least +5 ps | +0.1 ps | +8.5 ps (eco-tap, sign-off), +9.2 ps routed in the flow's session (release-1.1-attempt) | signoff goals |
+| bench, coverage, mutants | as release 1.0 | pass | 12 runs pass, 99.7% / 99.3%, 28 of 30 and 20 of 20 | signoff on signoff/mrc_eco1.toml |
+| cells added / removed / resized | figures | \- | 1,012 / 267 / 0 (release-1.1-attempt) | ECO route step |
+
 ### Release 1.0
 
 Release 1.0 is commit 64336b9, signed off by run release-1.0 (runs/release-1.0.rst): one `make signoff
@@ -30,8 +64,6 @@ and FF; the SRAM power counts each macro by its Liberty and again by the specifi
 and IR drop lean high; the synthesizer's timing, power and pins rest on the project's own views.
 
 Open at release 1.0:
-- The ECO stage (flow/eco.tcl, `make eco`) routes only the nets it touches, but no routed run of its
-  current form exists, so it is not in the flow's chain.
 - The clock tree is built without the tree builder's latency balancing, which crashes on the synthesizer's
   `USE CLOCK` output (tests/cts_crash); the gated branch is hung by level instead, and register skew is
   63.9 ps at SS and 53.4 ps at FF (runs/clock-tree.rst).
@@ -48,10 +80,15 @@ Open at release 1.0:
 To rebuild the release from a clean checkout, with the tools below on PATH:
 
     git clone <repository> mrc && cd mrc
-    make signoff THREADS=8 SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release
+    make -j3 signoff THREADS=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release
+
+This builds and judges release 1.1 beside release 1.0; release 1.0 alone is `make finish views-1.0`
+followed by `signoff run signoff/mrc.toml --release`.
 
 The lock check compares the project with the specification's locked limits, which are kept outside the
-repository; in a clone that does not stand beside them, lock is not applicable. The views land in build/mrc/views/ and the command's report in build/signoff/mrc/.
+repository; in a clone that does not stand beside them, lock is not applicable. The views land in
+build/mrc/views/ and build/mrc_eco1/views/, and the command's reports in build/signoff/mrc/ and
+build/signoff/mrc_eco1/.
 
 ### Sign-off figures
 
@@ -92,9 +129,11 @@ it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools m
 
 ### Hand-off views
 
-`make finish` writes the routed design to build/mrc/, and `make views` extracts it once per corner, each
-corner in a session of its own, and writes the views to build/mrc/views/ with copies of the netlist, the
-abstract and the GDS. doc/integration.rst tells how to use them.
+`make finish` writes the routed design of release 1.0 to build/mrc/, and `make views-1.0` extracts it once
+per corner, each corner in a session of its own, and writes the views to build/mrc/views/ with copies of the
+netlist, the abstract and the GDS. doc/integration.rst tells how to use them. Release 1.1 has the same set
+from `make eco` and `make views-eco1` under build/mrc_eco1/, but it is not signed off (see above), so the
+table is release 1.0's.
 
 | View | Target | File |
 | --- | --- | --- |
@@ -106,15 +145,16 @@ abstract and the GDS. doc/integration.rst tells how to use them.
 | Liberty, TT | make views | build/mrc/views/mrc_tt.lib |
 | Liberty, FF | make views | build/mrc/views/mrc_ff.lib |
 | SPEF, SS, TT and FF | make views | build/mrc/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef |
-| SDC, functional mode | make views | build/mrc/views/mrc.sdc |
-| SDC, shift mode | in the checkout | constraints/shift.sdc with constraints/common.sdc |
+| SDC for the block's own use, functional mode | make views | build/mrc/views/mrc.sdc |
+| SDC resolved at each corner, both modes | make views | build/mrc/views/mrc_func_ss.sdc, _tt, _ff and mrc_shift_ss.sdc, _tt, _ff |
 | synthesizer views | in the checkout | views/freq_synth.lef, views/freq_synth_{ss,tt,ff}.lib |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD,
 Verilator, Icarus Verilog, KLayout and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff run signoff/mrc.toml` counts as signed off.
+`$FLOW_HOME`, and GNU patch for the ECO's patched copy. Only `SIGNOFF PASS` from `signoff run
+signoff/mrc.toml` (release 1.0) and `signoff run signoff/mrc_eco1.toml` (release 1.1) counts as signed off.
 
 ## Test
 
@@ -123,22 +163,27 @@ The test command, which CI runs from `.ci/run`:
     make ci
 
 It runs `signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants`, the synthesizer views
-check, the flow through global placement with its constraint and floorplan checks (`make ci-flow`), and
-`signoff run --early` on the placed database. It takes about 25 minutes. Routing and the whole sign-off
-take about three hours and are not part of CI.
+check, the flow through global placement with its constraint and floorplan checks (`make ci-flow`),
+`signoff run --early` on the placed database, and then makes the release 1.1 patched copy and runs
+`signoff run signoff/mrc_eco1.toml --only lock,design,bench` on it. A rehearsal in a clean clone with an
+empty HOME took 20 minutes on a loaded machine. Routing and the whole sign-off take hours and are not part
+of CI.
 
 ## Build
 
     make place          # synthesis, floorplan, power grid and placement, checkpoints in build/mrc/
-    make finish         # clock tree, routing, fill and GDS (make eco runs the ECO stage on its own)
-    make views          # Liberty and SPEF per corner, SDC, LEF and netlist in build/mrc/views/
-    make signoff        # the above, the sign-off command in both modes, then every own check
+    make finish         # clock tree, routing, fill and GDS of release 1.0
+    make eco            # release 1.1: patched copy, synthesis, patch, placement, routing and finish in
+                        # build/mrc_eco1/ on the routed release 1.0 database
+    make views          # views of both releases, in build/mrc/views/ and build/mrc_eco1/views/
+    make signoff        # the above, the sign-off command on both releases, then every own check on each
     make gds-picture    # layout picture of the GDS
     make readme-picture # doc/layout.svg from the routed database
     make report-clock-tree report-hold-buffers   # clock tree and hold buffers of the routed design
 
-`make signoff` writes the command's report to build/signoff/mrc/ and the own checks' logs to
-build/mrc/logs/, and fails if any of them failed. The own checks are `check-views` (the synthesizer's LEF,
+`make signoff` writes the command's reports to build/signoff/mrc/ and build/signoff/mrc_eco1/ and the own
+checks' logs to build/mrc/logs/ and build/mrc_eco1/logs/, and fails if any of them failed. With `make -j3`
+the views are written while the command runs. The own checks are `check-views` (the synthesizer's LEF,
 Liberty and model agree), `check-final-floorplan`, `check-keepout` (no cell, grid wire or foreign signal
 wire in the synthesizer's keep-out), `check-clock-pin` (`chan_clk` against the mean register insertion,
 SS and FF in sessions of their own), `check-cells` (SLVT share and utilization), `check-scan` (a shift
