@@ -450,12 +450,13 @@ histograms).
   while ``scan_mode`` is high, and a second write only after the initialization that follows the first.
 - A loss of lock asserts the internal reset two to three cycles after ``lock`` falls, with the same release
   and initialization.
-- From release 1.1 (not yet signed off), ``LOCK_LOSSES`` (0x0041) counts the falls of synchronized lock that reset the block,
-  saturates at 65535, survives the internal reset and is cleared only by ``rst_n``; ``ID`` reads 0x4D524302
-  (0x4D524301 in release 1.0, where 0x0041 reads 0). Firmware reads it after the initialization that
-  follows a loss, to learn that the neighbours lost ``chan_clk`` and that beats and responses were lost. The
-  relock after a ``SYNTH_CONTROL`` write is not counted. After a scan test the count is defined only after
-  an ``rst_n`` pulse that begins once ``scan_mode`` has fallen (Interface document, Losses of lock).
+- From release 1.1 (not yet signed off), ``LOCK_LOSSES`` (0x0041) counts the falls of synchronized lock that
+  reset the block, saturates at 65535, survives the internal reset and is cleared only by ``rst_n``; ``ID``
+  reads 0x4D524302 (0x4D524301 in release 1.0, where 0x0041 reads 0). Firmware reads it after the
+  initialization that follows a loss, to learn that the neighbours lost ``chan_clk`` and that beats and
+  responses were lost. The relock after a ``SYNTH_CONTROL`` write is not counted. After a scan test the
+  count is defined only after an ``rst_n`` pulse that begins once ``scan_mode`` has fallen (Interface
+  document, Losses of lock).
 - Sampling and return counting are disarmed after every reset. Firmware arms them (``CONTROL`` bit 0) only
   when the decoder holds no LLR word at all, from before or after the reset, because the block cannot see
   the decoder's contents. The block refuses an arm until 8 + D1/4 cycles after the last LLR beat, counts the
