@@ -57,7 +57,9 @@ SIGNOFF_CORES = 10, which ended in SIGNOFF PASS with the release bars (29 checks
 an empty pending list) and every own check passing, in 131 minutes from an empty build folder. Its figures
 equal the table below to the last digit. The RTL is frozen at commit a05b9f9, and the layout is that of run
 third-pass, which runs closure and release-1.0 rebuilt byte for byte (the same DEF and netlist). Later
-commits change only the records of that run.
+commits change no stage input of release 1.0. Run release-1.1-attempt (commit 0e52aeb, a clone that built
+release 1.0 from an empty folder at commit 40b9640) signed it off again with the release bars beside the
+ECO: SIGNOFF PASS, 29 passed, the same figures, every own check passing (runs/release-1.1-attempt.rst).
 
 Estimated, not measured: every SRAM timing arc rests on the kit's typical-only Liberty derated by 10% at SS
 and FF; the SRAM power counts each macro by its Liberty and again by the specification's figure, so power
