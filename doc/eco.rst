@@ -24,7 +24,10 @@ eco-patch       eco/patch.tcl           changed register cones copied into the r
                                         release 1.0, dead gates removed
 eco-place       eco/place.tcl           new cells placed with every start cell locked, new registers
                                         hung on the nearest clock leaves
-eco-route       eco/route.tcl           repair on extracted wires, the touched nets routed again
+eco-route       eco/route.tcl           setup repair on the placement estimate, hold repair on
+                                        extracted wires, the touched nets routed again
+eco-fix         eco/fix.tcl             new cells sized against the routed database's extracted
+                                        wires, their nets routed again
 eco-finish      flow/finish.tcl         the frozen finish script: fill, supply pins, DEF, netlist,
                                         abstract and GDS
 =============== ======================= ==============================================================
@@ -36,26 +39,49 @@ new, or when it lies in a unit that the patch changes (``u_cfg``, ``u_synth_ctrl
 input cones (registers, macro pins, ports and constants) differ. The gates of each changed register's cones
 are copied from the new netlist into the database under new names (``eco1_cell_*``, nets ``eco1_net_*``),
 with each leaf taken from the database: a register's or macro's own output, an input port after its port
-buffer, or a new tie cell. The copied cones read every existing net through a tap cell of their own
+buffer, or a new tie cell. Outside the patched units the new synthesis can keep or drop a redundant input
+of a cone; such a register keeps its gates, and the sign-off's equivalence check compares it with the new
+netlist.
+
+The copy stops wherever the database already computes a net of the cone. eco/match.py simulates both
+netlists from the same random values at the same leaves (16,384 patterns, each gate evaluated from its
+Liberty function) and lists each net of the new netlist whose values equal, or are the complement of, those
+of a net of the start netlist that reaches the same leaves. A net that keeps its RTL name in both netlists
+is matched by that name where values and leaves agree, even when its values stay constant over the patterns,
+as a rarely true decode such as the control-write strobe ``synth_write`` does. Equal values are evidence
+and not a proof, so the equivalence check of the sign-off decides; before the leaves were compared, a
+match of a net that a rare decode gates to a net without that decode made the check fail on six registers
+(run ECO matched nets). The copied cones read every existing net through a tap cell of their own
 (``eco1_tap_*``), so that their wires load the tap and not the net. The tap is taken where the net's
 buffers and inverters give the most loads, with an inverter for a tap point of the other polarity, because
 a register's own output is often weak and on a critical path (run records ECO first routed run and ECO tap
-run). A cell that then drives no load is removed, and its inputs are looked at in
-turn. Outside the patched units the new synthesis can keep or drop a redundant input of a cone; such a
-register keeps its gates, and the sign-off's equivalence check compares it with the new netlist.
+run). A cell that then drives no load is removed, and its inputs are looked at in turn.
 
 The new registers have an asynchronous reset, like ``SYNTH_CONTROL``, so they stay out of the scan chains by
 the same rule as every such flop, and the chains of release 1.0 are unchanged. Each new register hangs on
 the leaf net of the nearest register of its clock, at most four on one leaf.
 
-The routing step reads parasitics extracted from the placed database, in a session of its own, for every
-net that the patch left alone, and the placement estimate for the nets that it touched. It repairs setup to
-a margin of 12 ps with new buffers only and hold to 10 ps, with no start cell resized away from its place or
-moved. Cells that the repair adds take the prefix ``eco1_``. Only new and resized cells are legalized. The
-incremental global router routes only the nets that change in its own session, so every touched net is
-built again there under its own name, with its pins, type and rule, and the old net goes with its wire. The
-step stops if a touched net then has no global route. The detailed router routes those nets over the kept
-wires of every other net.
+The routing step reads parasitics extracted from the placed database, in a session of its own. Setup is
+repaired on the placement estimate, which gives the new nets their wires, to a margin of 12 ps; the
+resizer may size and buffer anywhere there, and every start cell that it resized then gets its own master
+back, so that only new cells are sized and the buffers that it added stay as new cells. Hold is repaired to
+10 ps on the extracted wires again, where the start cells' thin hold paths are measured as the sign-off
+measures them; the step stops if that repair resizes a start cell. Cells that the repair adds take the
+prefix ``eco1_``. Only new and resized cells are legalized. The incremental global router routes only the
+nets that change in its own session, so every touched net is built again there under its own name, with
+its pins, type and rule, and the old net goes with its wire. The step stops if a touched net then has no
+global route. The detailed router routes those nets over the kept wires of every other net.
+
+The placement estimate undercounts the wires that the new nets get around the kept ones (+15.6 ps on the
+estimate, -7.4 ps once routed, in run ECO matched nets), so the fixing step reads the routed database's
+extracted wires and sizes new cells only, to the same 12 ps margin, with every start cell held by
+dont_touch. A constant net that the ECO routed again loses the route that release 1.0 gave it, and one tie
+cell of the start database drives 39 loads spread over the block: rerouted, its far loads passed the slew
+limit of 320 ps (run ECO matched nets, up to 433 ps at FF). So every cell that such a net reaches farther
+than 20 um from its tie cell gets a tie cell of its own beside it (``eco1_tie_*``); tie nets that the ECO
+left alone keep their route. The step then legalizes the new cells with the start cells locked and routes
+again the nets of every cell that moved or changed master. eco/session.tcl holds what the two steps share: the session, the start
+database's record, the extraction in a session of its own, the legalization and the incremental route.
 
 Targets
 -------

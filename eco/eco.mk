@@ -15,7 +15,7 @@ ECO_SETUP_MARGIN_PS ?= 12
 ECO_HOLD_MARGIN_PS ?= 10
 export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 
-.PHONY: eco-sources eco-synth eco-patch eco-place eco-route eco-finish eco eco-frozen
+.PHONY: eco-sources eco-synth eco-patch eco-place eco-route eco-fix eco-finish eco eco-frozen
 
 # patched copy of the sources, made again when the checkout's sources or the patches change
 eco-sources:
@@ -53,8 +53,8 @@ $(eval $(call eco_step_rule,eco-synth,libs eco-sources,flow/synth.tcl $(ECO_DESI
   DESIGN_FILES='$(ECO_DESIGN_FILES)' $(YOSYS) -c flow/synth.tcl))
 
 # changed cones into the routed database, dead gates swept
-$(eval $(call eco_step_rule,eco-patch,route eco-synth,eco/patch.tcl eco/netlist.tcl flow/common.tcl \
-  $(BUILD_DIR)/route.odb $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v $(CELL_LEFS) $(MACRO_LEFS),$(ECO_DIR)/patched.odb,\
+$(eval $(call eco_step_rule,eco-patch,route eco-synth,eco/patch.tcl eco/netlist.tcl eco/match.py flow/common.tcl \
+  $(SS_LIBS) $(SRAM_LIBS) $(call synth_view,ss) $(BUILD_DIR)/route.odb $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v $(CELL_LEFS) $(MACRO_LEFS),$(ECO_DIR)/patched.odb,\
   $(ECO_UNITS),\
   ECO_START_DB=$(BUILD_DIR)/route.odb ECO_START_NETLIST=$(BUILD_DIR)/synth.v $(call openroad_command,eco/patch.tcl)))
 
@@ -62,13 +62,18 @@ $(eval $(call eco_step_rule,eco-patch,route eco-synth,eco/patch.tcl eco/netlist.
 $(eval $(call eco_step_rule,eco-place,eco-patch,eco/place.tcl flow/common.tcl,$(ECO_DIR)/placed.odb,,\
   $(call openroad_command,eco/place.tcl)))
 
-# repair on extracted wires, then the touched nets routed again
-$(eval $(call eco_step_rule,eco-route,eco-place,eco/route.tcl flow/common.tcl $(COMMON_INPUTS) \
-  $(PLATFORM_DIR)/rcx_patterns.rules,$(ECO_DIR)/route.odb,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) \
+# setup on the placement estimate, hold on extracted wires, then the touched nets routed again
+$(eval $(call eco_step_rule,eco-route,eco-place,eco/route.tcl eco/session.tcl flow/common.tcl $(COMMON_INPUTS) \
+  $(PLATFORM_DIR)/rcx_patterns.rules,$(ECO_DIR)/eco_route.odb,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) \
   $(route_SETTINGS),$(call openroad_command,eco/route.tcl)))
 
+# the last setup misses sized away on the routed database's extracted wires, new cells only
+$(eval $(call eco_step_rule,eco-fix,eco-route,eco/fix.tcl eco/session.tcl flow/common.tcl $(COMMON_INPUTS) \
+  $(PLATFORM_DIR)/rcx_patterns.rules,$(ECO_DIR)/route.odb,$(ECO_SETUP_MARGIN_PS) $(route_SETTINGS),\
+  $(call openroad_command,eco/fix.tcl)))
+
 # the frozen finish script: fill, supply pins, DEF, netlist, abstract and GDS
-$(eval $(call eco_step_rule,eco-finish,eco-route,flow/finish.tcl $(COMMON_INPUTS),$(ECO_DIR)/final.odb,\
+$(eval $(call eco_step_rule,eco-finish,eco-fix,flow/finish.tcl $(COMMON_INPUTS),$(ECO_DIR)/final.odb,\
   $(finish_SETTINGS),$(call openroad_command,flow/finish.tcl)))
 
 eco: eco-finish

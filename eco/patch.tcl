@@ -23,6 +23,10 @@ foreach inst [$block getInsts] {
 }
 close $handle
 
+# nets of the patched netlist that the start netlist computes already, by simulation of both
+exec python3 eco/match.py $::env(ECO_START_NETLIST) $build/synth.v $build/matches.txt \
+  {*}$::env(SS_LIBS) {*}$::env(SRAM_LIBS) $::env(SYNTH_VIEW_SS) >@ stdout 2>@ stderr
+
 # start netlist against the patched one
 set old [read_netlist $::env(ECO_START_NETLIST)]
 set new [read_netlist $build/synth.v]
@@ -177,15 +181,19 @@ proc tap_point {net} {
   }
   return $best
 }
-proc tap {net} {
+proc tap {net {inverted 0}} {
   global taps
-  if {[$net getFirstOutput] eq "NULL"} {
+  if {[$net getFirstOutput] eq "NULL" && !$inverted} {
     return $net
   }
-  set name [$net getName]
+  set name [list [$net getName] $inverted]
   if {![dict exists $taps $name]} {
-    lassign [tap_point $net] point inverted
-    set master [expr {$inverted ? "INVx1_ASAP7_75t_R" : [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]}]
+    if {[$net getFirstOutput] eq "NULL"} {
+      lassign [list $net 0] point parity
+    } else {
+      lassign [tap_point $net] point parity
+    }
+    set master [expr {$parity ^ $inverted ? "INVx1_ASAP7_75t_R" : [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]}]
     set cell [odb::dbInst_create $::block [$::db findMaster $master] eco1_tap_[dict size $taps]]
     lappend ::created_cells [$cell getName]
     set output [new_net]
@@ -196,11 +204,44 @@ proc tap {net} {
   return [dict get $taps $name]
 }
 
+# Nets of the patched netlist that the start netlist computes already (eco/match.py, by simulation of both
+# netlists on the same values): a changed cone reads the database's net there, through a tap, in place of a
+# second copy of its gates. The first candidate that the database still holds with a driver is taken.
+set matches [dict create]
+set handle [open $build/matches.txt]
+while {[gets $handle line] >= 0} {
+  if {[string index $line 0] ne "#"} {
+    set fields [split $line \t]
+    dict set matches [lindex $fields 0] [lrange $fields 1 end]
+  }
+}
+close $handle
+proc matched_net {net} {
+  if {![dict exists $::matches $net]} {
+    return {}
+  }
+  set candidates [lassign [dict get $::matches $net] polarity]
+  foreach name $candidates {
+    set db_net [$::block findNet $name]
+    if {$db_net ne "NULL" && ([$db_net getFirstOutput] ne "NULL" || [llength [$db_net getBTerms]])} {
+      return [list $db_net $polarity]
+    }
+  }
+  return {}
+}
+
 # each net of the patched netlist in a changed cone, built once
 array set built {}
+set reuse_count 0
 proc build_net {net} {
-  global built new new_drivers block tie_nets
+  global built new new_drivers block tie_nets reuse_count
   if {[info exists built($net)]} {
+    return $built($net)
+  }
+  set match [matched_net $net]
+  if {[llength $match]} {
+    set built($net) [tap {*}$match]
+    incr reuse_count
     return $built($net)
   }
   if {![dict exists $new_drivers $net]} {
@@ -335,5 +376,5 @@ foreach name $added {
 close $handle
 
 puts "eco: [llength $created_cells] cells added ([dict size $taps] of them tap buffers), [llength $removed] dead gates\
-  removed, [llength $created_nets] nets added"
+  removed, [llength $created_nets] nets added, $reuse_count nets taken from the database"
 write_db $build/patched.odb

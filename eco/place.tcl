@@ -1,4 +1,5 @@
 source flow/common.tcl
+source eco/session.tcl
 
 read_libraries
 read_db $build/patched.odb
@@ -83,18 +84,10 @@ set is_new [dict create]
 foreach name $new_cells {
   dict set is_new $name 1
 }
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    dict set status $inst PLACED
-    $inst setPlacementStatus LOCKED
-  }
+proc is_kept {name} {
+  return [expr {![dict exists $::is_new $name]}]
 }
-detailed_placement
-dict for {inst value} $status {
-  $inst setPlacementStatus $value
-}
-check_placement -verbose
+legalize_with_locked is_kept
 
 # New registers hang on the leaf of the nearest register on the same clock net of the patched netlist, at
 # most four on one leaf, so that no leaf's slew and delay move far from the tree's.
