@@ -21,10 +21,12 @@ release-1.0         64336b9  sign-off     +17.1    0        +0.1      0         
 eco-first           f9880cc  ECO route    +7.5     0        +8.5      \-        0     \-         \-
 eco-tap             1f2d8d4  sign-off     +9.8     0        +8.5      \-        0     \-         \-
 release-1.1-attempt 0e52aeb  ECO route    -316.4   -1017.7  +9.2      \-        0     \-         \-
+eco-matched         562435c  sign-off     +14.3    0        +7.7      \-        0     \-         \-
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)
-except eco-tap, whose figures are the sign-off command's on a layout with the patch nets unrouted. Area is
+except eco-tap, whose figures are the sign-off command's on a layout with the patch nets unrouted, and
+eco-matched, whose figures are the sign-off command's (it failed electrical on a rerouted constant net). Area is
 all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
 7,152 taps and 23 macros; fill and decap cells are left out. Hold is read before any hold repair, which belongs to the clock tree stage. The LAGS = 64
 run was made from the same flow before the parameter was set, in a build folder of its own.
@@ -52,3 +54,6 @@ Records:
 - eco-tap.rst: the second, with tap buffers, whose patch nets were left unrouted by the incremental router.
 - release-1.1-attempt.rst: the first release run of both levels, in which the routed patch nets failed
   setup, and the two repairs before routing that stopped the resizer.
+- eco-matched.rst: the patch step's matched nets (and the equivalence failure that made them compare
+  leaves), setup repair on the placement estimate, the fixing step on the routed database, and the slew of
+  a rerouted constant net that the sign-off found.
