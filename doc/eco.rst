@@ -51,7 +51,7 @@ is matched by that name where values and leaves agree, even when its values stay
 as a rarely true decode such as the control-write strobe ``synth_write`` does. Equal values are evidence
 and not a proof, so the equivalence check of the sign-off decides; before the leaves were compared, a
 match of a net that a rare decode gates to a net without that decode made the check fail on six registers
-(run ECO matched nets). The copied cones read every existing net through a tap cell of their own
+(run eco-matched). The copied cones read every existing net through a tap cell of their own
 (``eco1_tap_*``), so that their wires load the tap and not the net. The tap is taken where the net's
 buffers and inverters give the most loads, with an inverter for a tap point of the other polarity, because
 a register's own output is often weak and on a critical path (run records ECO first routed run and ECO tap
@@ -73,11 +73,11 @@ its pins, type and rule, and the old net goes with its wire. The step stops if a
 global route. The detailed router routes those nets over the kept wires of every other net.
 
 The placement estimate undercounts the wires that the new nets get around the kept ones (+15.6 ps on the
-estimate, -7.4 ps once routed, in run ECO matched nets), so the fixing step reads the routed database's
+estimate, -7.4 ps once routed, in run eco-matched), so the fixing step reads the routed database's
 extracted wires and sizes new cells only, to the same 12 ps margin, with every start cell held by
 dont_touch. A constant net that the ECO routed again loses the route that release 1.0 gave it, and one tie
 cell of the start database drives 39 loads spread over the block: rerouted, its far loads passed the slew
-limit of 320 ps (run ECO matched nets, up to 433 ps at FF). So every cell that such a net reaches farther
+limit of 320 ps (run eco-matched, up to 433 ps at FF). So every cell that such a net reaches farther
 than 20 um from its tie cell gets a tie cell of its own beside it (``eco1_tie_*``); tie nets that the ECO
 left alone keep their route. The step then legalizes the new cells with the start cells locked and routes
 again the nets of every cell that moved or changed master. eco/session.tcl holds what the two steps share: the session, the start
@@ -105,17 +105,16 @@ database.
 Status
 ------
 
-Release 1.1 is not signed off. The best routed runs met hold (+8.5 ps at sign-off in run eco-tap, +9.2 ps in
-the flow's session in run release-1.1-attempt) and moved no start cell, but missed the setup target: +9.8 ps
-with the patch step's nets still unrouted (eco-tap), and -316.4 ps once every net was routed, on the copied
-packet decode that no repair had sized (release-1.1-attempt). The repair before routing sees no wire on the
-new nets, because the resizer refuses the placement estimate once a SPEF has been read (EST-0104). Two ways
-to size the new cells against an estimate after the hold repair were tried in the routing step and both
-stopped the resizer: the global routes as the estimate (RSZ-0074, the incremental router holds whole routes
-only for the nets that it routed in that session), and the placement estimate with the start cells held by
-dont_touch (RSZ-3006, a buffer before loads that include a held cell). A third, which sized freely and then
-gave the resized start cells their masters back, left -189.6 ps on the new flag's copy of the taken-write
-decode, logic that the database already holds at the D input of ``u_synth_ctrl.write_taken_reg``. None of
-the three is in the stage. The next round should reuse an existing register's D net wherever the new
-netlist has the same net in a changed cone, and size only the new cells, before the detailed route.
+Release 1.1 is signed off by run release-1.1 (run record Release 1.1): SIGNOFF PASS with the release bars
+for both levels, every own check passing on both, cells_moved 0, setup +16.0 ps at SS and hold +8.1
+ps. Earlier runs and what each decided: eco-first (the copied read multiplexer loaded a weak register
+output, so taps were added), eco-tap (the incremental router left the patch step's nets open, so every
+touched net is now built again before it), release-1.1-attempt (once routed, the copied packet decode
+failed setup by 316.4 ps), eco-matched (copies stop at nets that the database computes, setup is repaired
+on the placement estimate and fixed again after routing, and constant nets that the ECO reroutes get tie
+cells beside their far loads).
 
+Left open: the matched nets rest on simulation, and only the sign-off's equivalence check proves them; 300
+of the 694 added cells are taps; the fixing step's detailed route works over the whole block, 31 minutes
+for 38 nets; the session set-up of eco/session.tcl repeats that of the frozen flow scripts, which cannot
+take a shared procedure without rebuilding release 1.0.

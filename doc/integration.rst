@@ -13,6 +13,13 @@ layout, ``third-pass-signoff``, which ended in SIGNOFF PASS (run record Third pa
 that layout from a clean clone byte for byte, the same DEF and netlist, and signed it off again (run record
 Closure). ``LAGS`` is 96 in this build.
 
+Release 1.1, signed off by run ``release-1.1`` (run record Release 1.1), is an ECO on that layout: it keeps
+every port, pin, pin position, the outline, the place of every cell of release 1.0 that it keeps (193 dead
+gates of the old read multiplexer are removed) and the clock tree,
+as the sign-off's frozen check holds, and adds the ``LOCK_LOSSES`` register. Its own views come from its own
+build folder (below). The figures of this document are release 1.0's; release 1.1's sign-off figures are
+setup +16.0 ps at SS and hold +8.1 ps (FF, an SRAM address pin).
+
 Views
 -----
 
@@ -450,7 +457,7 @@ histograms).
   while ``scan_mode`` is high, and a second write only after the initialization that follows the first.
 - A loss of lock asserts the internal reset two to three cycles after ``lock`` falls, with the same release
   and initialization.
-- From release 1.1 (not yet signed off), ``LOCK_LOSSES`` (0x0041) counts the falls of synchronized lock that
+- From release 1.1, ``LOCK_LOSSES`` (0x0041) counts the falls of synchronized lock that
   reset the block, saturates at 65535, survives the internal reset and is cleared only by ``rst_n``; ``ID``
   reads 0x4D524302 (0x4D524301 in release 1.0, where 0x0041 reads 0). Firmware reads it after the
   initialization that follows a loss, to learn that the neighbours lost ``chan_clk`` and that beats and

@@ -22,11 +22,13 @@ eco-first           f9880cc  ECO route    +7.5     0        +8.5      \-        
 eco-tap             1f2d8d4  sign-off     +9.8     0        +8.5      \-        0     \-         \-
 release-1.1-attempt 0e52aeb  ECO route    -316.4   -1017.7  +9.2      \-        0     \-         \-
 eco-matched         562435c  sign-off     +14.3    0        +7.7      \-        0     \-         \-
+release-1.1         09a311a  sign-off     +16.0    0        +8.1      \-        0     \-         \-
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)
 except eco-tap, whose figures are the sign-off command's on a layout with the patch nets unrouted, and
-eco-matched, whose figures are the sign-off command's (it failed electrical on a rerouted constant net). Area is
+eco-matched and release-1.1, whose figures are the sign-off command's (eco-matched failed electrical on a
+rerouted constant net; release-1.1 passed every check with the release bars). Area is
 all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
 7,152 taps and 23 macros; fill and decap cells are left out. Hold is read before any hold repair, which belongs to the clock tree stage. The LAGS = 64
 run was made from the same flow before the parameter was set, in a build folder of its own.
@@ -57,3 +59,5 @@ Records:
 - eco-matched.rst: the patch step's matched nets (and the equivalence failure that made them compare
   leaves), setup repair on the placement estimate, the fixing step on the routed database, and the slew of
   a rerouted constant net that the sign-off found.
+- release-1.1.rst: the ECO built in the release clone, its record run, and the release run that signed
+  off both levels with the release bars.

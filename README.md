@@ -15,7 +15,7 @@ doc/design_review.rst and, for chip integration, doc/integration.rst.
 
 ## Status
 
-### Release 1.1 (not signed off)
+### Release 1.1
 
 Release 1.1 adds `LOCK_LOSSES` (0x0041), which counts the losses of lock that reset the block, so that
 firmware can tell afterwards that the neighbours lost `chan_clk` and that beats and responses were lost,
@@ -23,31 +23,48 @@ and changes `ID` to 0x4D524302 so that firmware can tell the releases apart (Int
 lock). It is built as an ECO on the routed database of release 1.0, which make still rebuilds unchanged:
 the checkout's rtl/ and tb/ hold release 1.0, eco/rtl.patch and eco/tb.patch are applied to a copy in
 build/mrc_eco1/src, and the ECO stage (`make eco`, doc/eco.rst) copies the changed register cones into the
-routed database, removes the dead gates, places only the new cells, repairs on extracted wires and routes
-only the touched nets. Its sign-off configuration is signoff/mrc_eco1.toml, with the same locked limits, a
-`[frozen]` table against the release 1.0 database and the targets below.
+routed database, stopping wherever the database already computes a net of the cone, removes the dead
+gates, places only the new cells, repairs setup on the placement estimate and hold on extracted wires,
+routes only the touched nets, and then sizes new cells once more on the routed database's extracted wires.
+Its sign-off configuration is signoff/mrc_eco1.toml, with the same locked limits, a `[frozen]` table
+against the release 1.0 database and the targets below (doc/eco.rst, Targets).
+
+Release 1.1 is commit 09a311a, signed off by run release-1.1 (runs/release-1.1.rst): in a clone beside the locked limits,
+with THREADS = 8 and SIGNOFF_CORES = 7, in which make had built release 1.0 from an empty build folder
+and, at commit 562435c, the ECO and its views; `signoff run signoff/mrc_eco1.toml --record` on that build
+wrote the release's rows to runs/signoff.csv (run release-1.1-record, SIGNOFF PASS, 29 passed), and at
+09a311a one `make -j3 signoff THREADS=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` found every stage up to
+date and ended in SIGNOFF PASS for `mrc` (29 passed) and for `mrc_eco1` (30 passed),
+both with the release bars, and every own check passing on both, in 39 minutes. The figures below are that run's, and equal those of run release-1.1-record.
+
+| Target (release 1.1) | Goal | Release 1.0 | Release 1.1 (run release-1.1) | Check |
+| --- | --- | --- | --- | --- |
+| start cells moved | 0 | \- | 0 | signoff goals, frozen |
+| setup WNS at SS | at least +10 ps | +17.1 ps | +16.0 ps (u_calib.active_bank_reg to u_calib.agree_0[14]_reg, a path of release 1.0) | signoff goals |
+| hold, every mode and corner | at least +5 ps | +0.1 ps | +8.1 ps (FF, an SRAM address pin whose view is typical only); release 1.0's +0.1 ps on `scan_in[4]` in shift at FF is repaired past it | signoff goals |
+| bench, coverage, mutants | as release 1.0 | pass | 12 runs pass, 99.7% / 99.3%, 28 of 30 and 20 of 20 | signoff on signoff/mrc_eco1.toml |
+| cells at synthesis | about 50,000 | 45,809 | 47,115 (the patched netlist) | signoff size |
+| power at TT | figure | 185.2 mW | 185.3 mW | signoff power |
+| cells added / removed / start cells resized | figures | \- | 694 / 193 / 0 (300 taps, 33 tie cells) | ECO routing and fixing steps |
 
 Closed for release 1.1: the specification and its review (doc/design_review.rst, rows L1 to L8), the RTL
 and testbench patches, the bench, coverage and mutant draw on the ECO's configuration (in CI), the ECO
-stage's patch, placement and routing steps, and the review findings of release 1.0 (resolved SDC views,
-the picture's path, the route stage's hold buffers).
+stage from patch to GDS, the three targets, the whole sign-off with the release bars, every own check on
+the ECO's database, its views (`make views-eco1`, checked like release 1.0's), and the review findings of
+release 1.0 (resolved SDC views, the picture's path, the route stage's hold buffers).
 
-Open for release 1.1: the routed ECO meets hold but not setup. Run eco-tap measured +9.8 ps against the
-target of +10 ps with the patch step's nets unrouted, and run release-1.1-attempt, with every net routed,
-measured -316.4 ps on the copied packet decode, whose gates the repair before routing could not size
-(runs/release-1.1-attempt.rst). Two ways to size the copied cones against an estimate before the detailed
-route stopped the resizer (RSZ-0074, RSZ-3006), and a third left -189.6 ps on the new flag's copy of the
-taken-write decode; none is in the stage, and the next round is given in doc/eco.rst (Status). runs/signoff.csv has no rows for mrc_eco1 yet, so a release run
-needs a `--record` run of its own first. Release 1.1 has therefore no signed-off layout and no views to hand
-off; chip integration stays on release 1.0.
-
-| Target (release 1.1) | Goal | Release 1.0 | Release 1.1, best run | Check |
-| --- | --- | --- | --- | --- |
-| start cells moved | 0 | \- | 0 (eco-tap, signoff frozen) | signoff goals |
-| setup WNS at SS | at least +10 ps | +17.1 ps | +9.8 ps with the patch nets unrouted (eco-tap); -316.4 ps routed (release-1.1-attempt) | signoff goals |
-| hold, every mode and corner | at least +5 ps | +0.1 ps | +8.5 ps (eco-tap, sign-off), +9.2 ps routed in the flow's session (release-1.1-attempt) | signoff goals |
-| bench, coverage, mutants | as release 1.0 | pass | 12 runs pass, 99.7% / 99.3%, 28 of 30 and 20 of 20 | signoff on signoff/mrc_eco1.toml |
-| cells added / removed / resized | figures | \- | 1,012 / 267 / 0 (release-1.1-attempt) | ECO route step |
+Open for release 1.1:
+- The patch step's matched nets (eco/match.py) rest on random simulation; only the sign-off's equivalence
+  check proves them, and a first version without the leaf comparison failed it on six registers (run
+  eco-matched).
+- 300 of the 694 added cells are tap buffers; the fixing step's detailed route works over the whole block,
+  31 minutes for 38 nets.
+- The hand-made mutant "previous-value flop not cleared" survives, as it cannot be seen at the pins, and
+  the sign-off's mutant draw put no mutant in the new logic (doc/verification.rst).
+- eco/session.tcl repeats the session set-up of the frozen flow scripts flow/route.tcl and flow/cts.tcl,
+  which cannot take a shared procedure without rebuilding release 1.0.
+- The figures of doc/integration.rst are release 1.0's; release 1.1 changes no port, pin or clock, and its
+  own views are in build/mrc_eco1/views/.
 
 ### Release 1.0
 
@@ -59,7 +76,8 @@ equal the table below to the last digit. The RTL is frozen at commit a05b9f9, an
 third-pass, which runs closure and release-1.0 rebuilt byte for byte (the same DEF and netlist). Later
 commits change no stage input of release 1.0. Run release-1.1-attempt (commit 0e52aeb, a clone that built
 release 1.0 from an empty folder at commit 40b9640) signed it off again with the release bars beside the
-ECO: SIGNOFF PASS, 29 passed, the same figures, every own check passing (runs/release-1.1-attempt.rst).
+ECO: SIGNOFF PASS, 29 passed, the same figures, every own check passing (runs/release-1.1-attempt.rst), and
+run release-1.1 (commit 09a311a) did so once more beside the signed-off release 1.1 (runs/release-1.1.rst).
 
 Estimated, not measured: every SRAM timing arc rests on the kit's typical-only Liberty derated by 10% at SS
 and FF; the SRAM power counts each macro by its Liberty and again by the specification's figure, so power
@@ -133,23 +151,22 @@ it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools m
 
 `make finish` writes the routed design of release 1.0 to build/mrc/, and `make views-1.0` extracts it once
 per corner, each corner in a session of its own, and writes the views to build/mrc/views/ with copies of the
-netlist, the abstract and the GDS. doc/integration.rst tells how to use them. Release 1.1 has the same set
-from `make eco` and `make views-eco1` under build/mrc_eco1/, but it is not signed off (see above), so the
-table is release 1.0's.
+netlist, the abstract and the GDS. `make eco` and `make views-eco1` write the same set for release 1.1
+under build/mrc_eco1/. `make views` writes both. doc/integration.rst tells how to use them; release 1.1
+keeps every port, pin, pin position and the outline of release 1.0 (the `[frozen]` check), so a top swaps
+the files of one release for the other's.
 
-| View | Target | File |
+| View | Release 1.0 (make finish, make views-1.0) | Release 1.1 (make eco, make views-eco1) |
 | --- | --- | --- |
-| GDS (SRAM and synthesizer cells empty) | make finish | build/mrc/final.gds, copied to build/mrc/views/final.gds |
-| LEF abstract | make finish | build/mrc/mrc.lef, copied to build/mrc/views/mrc.lef |
-| netlist, scan stitched | make finish | build/mrc/final.v, copied to build/mrc/views/final.v |
-| DEF | make finish | build/mrc/final.def |
-| Liberty, SS | make views | build/mrc/views/mrc_ss.lib |
-| Liberty, TT | make views | build/mrc/views/mrc_tt.lib |
-| Liberty, FF | make views | build/mrc/views/mrc_ff.lib |
-| SPEF, SS, TT and FF | make views | build/mrc/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef |
-| SDC for the block's own use, functional mode | make views | build/mrc/views/mrc.sdc |
-| SDC resolved at each corner, both modes | make views | build/mrc/views/mrc_func_ss.sdc, _tt, _ff and mrc_shift_ss.sdc, _tt, _ff |
-| synthesizer views | in the checkout | views/freq_synth.lef, views/freq_synth_{ss,tt,ff}.lib |
+| GDS (SRAM and synthesizer cells empty) | build/mrc/final.gds, copied to build/mrc/views/final.gds | build/mrc_eco1/final.gds, copied to build/mrc_eco1/views/final.gds |
+| LEF abstract | build/mrc/mrc.lef, copied to build/mrc/views/mrc.lef | build/mrc_eco1/mrc.lef, copied to build/mrc_eco1/views/mrc.lef |
+| netlist, scan stitched | build/mrc/final.v, copied to build/mrc/views/final.v | build/mrc_eco1/final.v, copied to build/mrc_eco1/views/final.v |
+| DEF | build/mrc/final.def | build/mrc_eco1/final.def |
+| Liberty, SS, TT and FF | build/mrc/views/mrc_ss.lib, mrc_tt.lib, mrc_ff.lib | build/mrc_eco1/views/mrc_ss.lib, mrc_tt.lib, mrc_ff.lib |
+| SPEF, SS, TT and FF | build/mrc/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef | build/mrc_eco1/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef |
+| SDC for the block's own use, functional mode | build/mrc/views/mrc.sdc | build/mrc_eco1/views/mrc.sdc |
+| SDC resolved at each corner, both modes | build/mrc/views/mrc_func_ss.sdc, _tt, _ff and mrc_shift_ss.sdc, _tt, _ff | build/mrc_eco1/views/, the same names |
+| synthesizer views | views/freq_synth.lef, views/freq_synth_{ss,tt,ff}.lib in the checkout | the same files |
 
 ## Tools
 
@@ -167,16 +184,16 @@ The test command, which CI runs from `.ci/run`:
 It runs `signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants`, the synthesizer views
 check, the flow through global placement with its constraint and floorplan checks (`make ci-flow`),
 `signoff run --early` on the placed database, and then makes the release 1.1 patched copy and runs
-`signoff run signoff/mrc_eco1.toml --only lock,design,bench` on it. A rehearsal in a clean clone with an
-empty HOME took 20 minutes on a loaded machine. Routing and the whole sign-off take hours and are not part
+`signoff run signoff/mrc_eco1.toml --only lock,design,bench` on it. A rehearsal of commit 562435c in a
+clean clone with an empty HOME took 20 minutes on a loaded machine. Routing and the whole sign-off take hours and are not part
 of CI.
 
 ## Build
 
     make place          # synthesis, floorplan, power grid and placement, checkpoints in build/mrc/
     make finish         # clock tree, routing, fill and GDS of release 1.0
-    make eco            # release 1.1: patched copy, synthesis, patch, placement, routing and finish in
-                        # build/mrc_eco1/ on the routed release 1.0 database
+    make eco            # release 1.1: patched copy, synthesis, patch, placement, routing, fixing and
+                        # finish in build/mrc_eco1/ on the routed release 1.0 database
     make views          # views of both releases, in build/mrc/views/ and build/mrc_eco1/views/
     make signoff        # the above, the sign-off command on both releases, then every own check on each
     make gds-picture    # layout picture of the GDS
