@@ -79,6 +79,7 @@ finish_INPUTS = flow/finish.tcl $(COMMON_INPUTS)
 $(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_SCRIPT = flow/$(s).tcl)$(eval $(s)_OUTPUT = $(BUILD_DIR)/$(s).odb))
 finish_OUTPUT = $(BUILD_DIR)/final.odb
 
+
 .PHONY: gds-picture readme-picture signoff check-views check-final-floorplan picture openroad-script all synth floorplan pdn global_place place cts route finish ci ci-flow check-floorplan power-sources clean-stamps libs
 
 all: place
@@ -109,6 +110,14 @@ endef
 synth_COMMAND = $(YOSYS) -c flow/synth.tcl
 openroad_command = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $(1)
 $(foreach s,$(filter-out synth,$(STAGES)),$(eval $(s)_COMMAND = $$(call openroad_command,flow/$(s).tcl)))
+
+# A detailed route peaks near 25 GB, so no two run side by side: each routing step of every level holds a lock
+# in the build folder while it runs.
+ROUTE_LOCK = flock $(dir $(BUILD_DIR)).detailed_route.lock
+route_COMMAND = $(ROUTE_LOCK) $(call openroad_command,flow/route.tcl)
+
+# release 1.2's level, which takes the stages above with its own synthesis copy and tree stage
+include lp/lp.mk
 $(foreach s,$(STAGES),$(eval $(call stage_rule,$(s))))
 
 # CI: through global placement, then the constraints in each mode and the floorplan and scan checks
@@ -170,24 +179,34 @@ openroad-script:
 
 # continuous integration, as the README gives it: the bench with coverage and mutants, the flow through
 # global placement with its checks, the early sign-off of the constraints and taps on the placed database,
-# and the bench of the release 1.1 patch on its patched copy
+# the bench of the release 1.1 patch on its patched copy with the early sign-off of its netlist, and release
+# 1.2's flow through global placement with its checks and early sign-off
 SIGNOFF_CORES ?= 8
+# Release 1.2's flow, with the patched copy and its synthesis, runs beside release 1.0's checks, its output in
+# a log of its own that is printed when it ends.
 ci:
-	signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory check-views
-	$(MAKE) --no-print-directory ci-flow
-	signoff run signoff/mrc.toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory eco-sources
+	@mkdir -p build
+	( $(MAKE) --no-print-directory lp-ci-flow > build/ci-lp-flow.log 2>&1 ) & lp_flow=$$!; \
+	signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES) \
+	&& $(MAKE) --no-print-directory check-views \
+	&& $(MAKE) --no-print-directory ci-flow \
+	&& signoff run signoff/mrc.toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES); \
+	status=$$?; wait $$lp_flow; lp_status=$$?; cat build/ci-lp-flow.log; \
+	[ $$status -eq 0 ] && [ $$lp_status -eq 0 ] || exit 1
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out build/signoff/ci-$(ECO_NAME) -j $(SIGNOFF_CORES)
+	signoff run signoff/$(ECO_NAME).toml --early $(ECO_DIR)/synth.v --out build/signoff/ci-$(ECO_NAME)-early -j $(SIGNOFF_CORES)
+	signoff run signoff/$(LP_NAME).toml --early $(LP_DIR)/global_place.odb --out build/signoff/ci-$(LP_NAME)-early -j $(SIGNOFF_CORES)
 
-# The whole sign-off of both releases: release 1.0 from the checkpoints, then the release 1.1 ECO on its routed
-# database, each with its GDS and views, the command and the own checks on its routed design. Every check
-# runs, and the target fails if any of them failed.
+# The whole sign-off of the three releases: release 1.0 from the checkpoints, the release 1.1 ECO on its routed
+# database and the release 1.2 layout from its own checkpoints, each with its GDS and views, the command and the
+# own checks on its routed design. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/mrc
 SIGNOFF_ECO_OUT ?= build/signoff/$(ECO_NAME)
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_LP_OUT ?= build/signoff/$(LP_NAME)
+SIGNOFF_LP_FLAGS ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS = check-views check-final-floorplan check-keepout check-clock-pin check-cells check-scan check-four-state
 
 # arguments: configuration, build folder, output folder, flags, RTL folder
@@ -201,19 +220,22 @@ for check in $(OWN_CHECKS); do \
 done
 endef
 
-# The two levels are judged side by side, each with SIGNOFF_CORES jobs. The views do not feed the command,
+# The three levels are judged side by side, each with SIGNOFF_CORES jobs. The views do not feed the command,
 # so with make -j they are written while it runs.
 .PHONY: signoff-levels
 signoff: signoff-levels views
 
-signoff-levels: finish eco-finish
+signoff-levels: finish eco-finish lp-finish
 	@status=0; \
 	( status=0; $(call signoff_level,signoff/mrc.toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),rtl); \
 	  exit $$status ) & release_1_0=$$!; \
 	( status=0; $(call signoff_level,signoff/$(ECO_NAME).toml,$(ECO_DIR),$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_FLAGS),$(ECO_SRC)/rtl); \
 	  exit $$status ) & release_1_1=$$!; \
+	( status=0; $(call signoff_level,signoff/$(LP_NAME).toml,$(LP_DIR),$(SIGNOFF_LP_OUT),$(SIGNOFF_LP_FLAGS),$(ECO_SRC)/rtl); \
+	  exit $$status ) & release_1_2=$$!; \
 	wait $$release_1_0 || status=1; \
 	wait $$release_1_1 || status=1; \
+	wait $$release_1_2 || status=1; \
 	exit $$status
 
 check-views:

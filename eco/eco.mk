@@ -65,12 +65,12 @@ $(eval $(call eco_step_rule,eco-place,eco-patch,eco/place.tcl flow/common.tcl,$(
 # setup on the placement estimate, hold on extracted wires, then the touched nets routed again
 $(eval $(call eco_step_rule,eco-route,eco-place,eco/route.tcl eco/session.tcl flow/common.tcl $(COMMON_INPUTS) \
   $(PLATFORM_DIR)/rcx_patterns.rules,$(ECO_DIR)/eco_route.odb,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) \
-  $(route_SETTINGS),$(call openroad_command,eco/route.tcl)))
+  $(route_SETTINGS),$(ROUTE_LOCK) $(call openroad_command,eco/route.tcl)))
 
 # the last setup misses sized away on the routed database's extracted wires, new cells only
 $(eval $(call eco_step_rule,eco-fix,eco-route,eco/fix.tcl eco/session.tcl flow/common.tcl $(COMMON_INPUTS) \
   $(PLATFORM_DIR)/rcx_patterns.rules,$(ECO_DIR)/route.odb,$(ECO_SETUP_MARGIN_PS) $(route_SETTINGS),\
-  $(call openroad_command,eco/fix.tcl)))
+  $(ROUTE_LOCK) $(call openroad_command,eco/fix.tcl)))
 
 # the frozen finish script: fill, supply pins, DEF, netlist, abstract and GDS
 $(eval $(call eco_step_rule,eco-finish,eco-fix,flow/finish.tcl $(COMMON_INPUTS),$(ECO_DIR)/final.odb,\

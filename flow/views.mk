@@ -67,9 +67,11 @@ $(1): libs $(3)
 	fi
 endef
 
-# release views from the finish stage, and the views of the ECO build from its own finish step
-# release 1.0 from the flow's checkpoints, release 1.1 from the ECO's; make views builds both
+# release 1.0 from the flow's checkpoints, release 1.1 from the ECO's and release 1.2 from its own level's;
+# make views builds all three
 $(eval $(call views_rule,views-1.0,BUILD_DIR,finish))
 $(eval $(call views_rule,views-eco1,ECO1_BUILD_DIR,eco-finish))
+LP_BUILD_DIR ?= $(LP_DIR)
+$(eval $(call views_rule,views-lp,LP_BUILD_DIR,lp-finish))
 .PHONY: views
-views: views-1.0 views-eco1
+views: views-1.0 views-eco1 views-lp

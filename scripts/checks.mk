@@ -59,3 +59,12 @@ report-clock-tree: libs
 report-hold-buffers:
 	@mkdir -p $(LOG_DIR); export POWER_TABLE=$(POWER_TABLE); \
 	$(call run_report,report_hold_buffers,scripts/report_hold_buffers.tcl,HOLD_BUFFERS)
+
+# picture of the clock tree of a routed database: buffers by master, leaf clusters and the nets above them
+.PHONY: clock-tree-picture
+CLOCK_TREE_PNG ?= $(BUILD_DIR)/clock_tree.png
+clock-tree-picture:
+	@mkdir -p $(LOG_DIR) $(dir $(CLOCK_TREE_PNG)); export CLOCK_TREE_SHAPES=$(basename $(CLOCK_TREE_PNG)).shapes; \
+	$(call run_report,clock_tree_shapes,scripts/clock_tree_shapes.tcl,CLOCK_TREE_SHAPES) && \
+	CLOCK_TREE_PNG=$(CLOCK_TREE_PNG) CLOCK_TREE_TITLE="clk tree of $(ROUTED_CHECK_DB)" \
+	  klayout -zz -r scripts/clock_tree_picture.py

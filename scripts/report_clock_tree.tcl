@@ -57,9 +57,13 @@ if {$mux eq "NULL"} {
 set root [[$mux findITerm Y] getNet]
 set tree_nets [list $root]
 set buffers {}
+set inverters {}
 set dummy_loads 0
+set dummy_masters [dict create]
 set gates {}
 set sinks [dict create]
+set sink_nets [dict create]
+set fanout_nets [dict create]
 set pending [list [list $root 0 0]]
 while {[llength $pending]} {
   set pending [lassign $pending item]
@@ -73,18 +77,28 @@ while {[llength $pending]} {
     set output [$inst findITerm Y]
     if {$output ne "NULL" && [$output getNet] eq "NULL"} {
       incr dummy_loads
+      dict incr dummy_masters $master
     } elseif {[regexp {^BUF} $master]} {
       set output [$output getNet]
       lappend buffers [list $inst [expr {$level + 1}] $gated]
+      dict set fanout_nets $net 1
+      lappend tree_nets $output
+      lappend pending [list $output [expr {$level + 1}] $gated]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set output [$output getNet]
+      lappend inverters [list $inst [expr {$level + 1}] $gated]
+      dict set fanout_nets $net 1
       lappend tree_nets $output
       lappend pending [list $output [expr {$level + 1}] $gated]
     } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       set output [[$inst findITerm GCLK] getNet]
       lappend gates [list $inst $net $level]
+      dict set fanout_nets $net 1
       lappend tree_nets $output
       lappend pending [list $output $level 1]
     } else {
       dict set sinks $iterm [list $level $gated]
+      dict set sink_nets $iterm $net
     }
   }
 }
@@ -110,6 +124,7 @@ foreach net $tree_nets {
 # chan_clk branch, from the port back to the root
 set net [[$block findBTerm chan_clk] getNet]
 set branch 0
+set branch_buffers [dict create]
 while {$net ne $root} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -119,24 +134,33 @@ while {$net ne $root} {
     set port_driver $driver
   }
   incr branch
+  dict set branch_buffers [$driver getInst] 1
   set net [[[$driver getInst] findITerm A] getNet]
 }
 
 # buffers by part of the tree
+# Each buffer is counted in one part only, the first of branch, SRAM clock and gated that it belongs to, so
+# that a gated buffer driving an SRAM is not taken off the register tree twice.
 set sram_buffers 0
 set gated_buffers 0
 set masters [dict create]
 foreach item $buffers {
   lassign $item inst level gated
   dict incr masters [[$inst getMaster] getName]
-  if {$gated} {
-    incr gated_buffers
+  if {[dict exists $branch_buffers $inst]} {
+    continue
   }
+  set drives_sram 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      incr sram_buffers
+      set drives_sram 1
       break
     }
+  }
+  if {$drives_sram} {
+    incr sram_buffers
+  } elseif {$gated} {
+    incr gated_buffers
   }
 }
 set register_buffers [expr {[llength $buffers] - $sram_buffers - $gated_buffers - $branch}]
@@ -255,6 +279,68 @@ set at_port [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise 0]
 if {[dict exists $at_port chan_clk $corner]} {
   set latency [picoseconds [dict get $at_port chan_clk $corner]]
   say [format "chan_clk: %.1f ps at the port, %+.1f ps from the mean" $latency [expr {$latency - $mean}]]
+}
+
+# tree cells by level and master, clock gates at the level of the net they hang on
+set stages [concat $buffers $inverters]
+set stage_masters [lsort -dictionary -unique [lmap item $stages {[[lindex $item 0] getMaster] getName}]]
+set stage_levels [lsort -integer -unique [concat [lmap item $stages {lindex $item 1}] [lmap item $gates {lindex $item 2}]]]
+set cells_by_level [dict create]
+foreach item $stages {
+  lassign $item inst level
+  dict incr cells_by_level $level,[[$inst getMaster] getName]
+  dict incr cells_by_level $level,total
+  dict incr cells_by_level total,[[$inst getMaster] getName]
+  dict incr cells_by_level total,total
+}
+foreach item $gates {
+  dict incr cells_by_level [lindex $item 2],gates
+  dict incr cells_by_level total,gates
+}
+set columns [concat $stage_masters gates total]
+say [format "%-6s %s" level [join [lmap column $columns {format "%6s" $column}] " "]]
+foreach level [concat $stage_levels total] {
+  set cells [lmap column $columns {
+    set count [expr {[dict exists $cells_by_level $level,$column] ? [dict get $cells_by_level $level,$column] : 0}]
+    format "%[expr {max(6, [string length $column])}]d" $count
+  }]
+  say [format "%-6s %s" $level [join $cells " "]]
+}
+
+# leaf clusters: the tree cells whose output nets reach register clock pins
+set leaf_registers [dict create]
+set leaf_levels [dict create]
+dict for {iterm flag} $registers {
+  set net [dict get $sink_nets $iterm]
+  dict incr leaf_registers $net
+  dict set leaf_levels $net [lindex [dict get $sinks $iterm] 0]
+}
+set leaf_masters [dict create]
+set leaves_by_level [dict create]
+set mixed_leaves 0
+dict for {net count} $leaf_registers {
+  dict incr leaf_masters [[[[$net getFirstOutput] getInst] getMaster] getName]
+  dict incr leaves_by_level [dict get $leaf_levels $net]
+  if {[dict exists $fanout_nets $net]} {
+    incr mixed_leaves
+  }
+}
+lassign [statistics [lmap count [dict values $leaf_registers] {expr {double($count)}}]] count low average high
+say [format "leaves: %d (%s), registers per leaf min %.0f, mean %.1f, max %.0f" $count \
+  [join [lmap master [lsort -dictionary [dict keys $leaf_masters]] {
+    format "%d %s" [dict get $leaf_masters $master] $master
+  }] ", "] $low $average $high]
+say [format "leaves by level: %s" [join [lmap level [lsort -integer [dict keys $leaves_by_level]] {
+  format "%d at level %d" [dict get $leaves_by_level $level] $level
+}] ", "]]
+if {$mixed_leaves} {
+  say [format "leaves: %d also drive further tree cells" $mixed_leaves]
+}
+
+# dummy loads, inverters and buffers left without an output net
+say [format "dummy loads: %d of %d masters" $dummy_loads [dict size $dummy_masters]]
+foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $dummy_masters]] {
+  say [format "  %-28s %5d" $master $count]
 }
 
 close $report

@@ -1,0 +1,47 @@
+# Release 1.2 (level mrc_lp): a new layout of the release 1.1 RTL for less power. It starts from the netlist
+# that the frozen synthesis script makes of the patched copy (the ECO's synthesis step), keeps the outline,
+# the floorplan design and the pins of releases 1.0 and 1.1, and builds its own clock tree (lp/cts.tcl).
+# Every other stage runs the flow's own script. The stage inputs of releases 1.0 and 1.1 are left as they are.
+LP_NAME = mrc_lp
+LP_DIR ?= build/$(LP_NAME)
+ECO_DIR ?= build/mrc_eco1
+
+ifeq ($(LEVEL),lp)
+# the ECO's synthesized netlist, copied: the frozen script on the same patched sources
+synth_INPUTS = $(ECO_DIR)/synth.v
+synth_SETTINGS =
+synth_SCRIPT = a copy of $(ECO_DIR)/synth.v
+synth_COMMAND = cp $(ECO_DIR)/synth.v $(BUILD_DIR)/synth.v
+
+# The outline of releases 1.0 and 1.1 (204.228 x 181.710 um): the flow sizes the core from the synthesized
+# area, which the patch grew, so the level's utilization target carries the ratio of the two areas.
+CORE_UTILIZATION = $(LP_CORE_UTILIZATION)
+
+# the level's own tree stage and its settings
+cts_SCRIPT = lp/cts.tcl
+cts_INPUTS = lp/cts.tcl $(COMMON_INPUTS)
+cts_SETTINGS = $(LP_CTS_SETTINGS)
+cts_COMMAND = $(call openroad_command,lp/cts.tcl)
+endif
+
+# the level's settings, part of its stage keys
+LP_CORE_UTILIZATION = 0.52425
+export LP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+export LP_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export LP_CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_R
+export LP_CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 40
+export LP_SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+export LP_CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export LP_CTS_DELAY_SS_PS = 35
+export LP_CTS_DELAY_FF_PS = 17.5
+LP_CTS_SETTINGS = $(LP_CTS_ROOT_BUFFER) $(LP_CTS_BUFFERS) $(LP_CTS_LEAF_BUFFER) $(LP_CTS_ARGS) \
+  $(LP_SRAM_CLOCK_BUFFER) $(LP_CTS_DELAY_BUFFER) $(LP_CTS_DELAY_SS_PS) $(LP_CTS_DELAY_FF_PS) $(MIN_CLOCK_ROUTING_LAYER) $(HOLD_SLACK_MARGIN_PS) \
+  $(CHAN_CLK_TOLERANCE_PS) $(CHAN_CLK_MAX_BUFFERS) $(SETUP_SLACK_MARGIN_PS)
+
+# the level's stages from the top: make lp-place, lp-finish and so on. The netlist comes from the ECO's
+# synthesis step, and the sub-make builds in $(LP_DIR).
+LP_STAGES = $(addprefix lp-,$(STAGES) ci-flow)
+.PHONY: $(LP_STAGES) lp
+$(LP_STAGES): lp-%: eco-synth
+	+@$(MAKE) --no-print-directory LEVEL=lp BUILD_DIR=$(LP_DIR) $*
+lp: lp-finish
