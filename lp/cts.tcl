@@ -509,6 +509,12 @@ proc report_tree_figures {path} {
   sta::redirect_file_end
 }
 
+# scan chains stitched again in clock order
+source lp/scan_order.tcl
+foreach line [scan_reorder $::env(SCAN_CHAINS) $::env(LP_SCAN_BIN_PS) [register_arrivals]] {
+  puts $line
+}
+
 # a trial of the tree settings stops here, with the tree's figures before timing repair
 if {[info exists ::env(LP_CTS_TRIAL)] && $::env(LP_CTS_TRIAL)} {
   report_tree_figures $reports/cts_trial.txt
