@@ -113,6 +113,36 @@ $source_pin setSigType CLOCK
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# The builder leaves the mux driving the tops of the gated tree and the register tree, and later the branch,
+# over a long net, which gave 180 to 195 ps edges at TT. A root buffer at the centre of those loads drives
+# them, and the branch starts from it.
+set loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set root_master [[ord::get_db] findMaster $::env(LP_CTS_ROOT_BUFFER)]
+set root_buffer [odb::dbInst_create $block $root_master clock_root_driver]
+set mux_net [odb::dbNet_create $block clock_mux_out]
+$mux_net setSigType CLOCK
+$mux_output disconnect
+$mux_output connect $mux_net
+[$root_buffer findITerm A] connect $mux_net
+[$root_buffer findITerm Y] connect $root_net
+set sum_x 0
+set sum_y 0
+foreach iterm $loads {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set mux_x [expr {$sum_x / [llength $loads]}]
+set mux_y [expr {$sum_y / [llength $loads]}]
+$root_buffer setLocation $mux_x $mux_y
+$root_buffer setPlacementStatus PLACED
+puts "cts: root buffer at ([expr {$mux_x / [$block getDbUnitsPerMicron]}], [expr {$mux_y / [$block getDbUnitsPerMicron]}]) for [llength $loads] loads"
+
 # the tree's buffers under a net, and the buffers whose output drives no other buffer (the leaves)
 proc buffer_loads {net} {
   set loads {}
@@ -158,45 +188,6 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-set leaves [tree_leaves $root_net]
-if {![llength $leaves]} {
-  error "cts: the tree has no leaf buffer"
-}
-
-# A leaf that drove an SRAM clock pin beside its registers gave those registers 128 ps edges at TT, so each
-# SRAM pin gets a tree buffer of its own, driven from the net ahead of the nearest leaf and placed beside the
-# pin, which keeps it at the leaves' level.
-set sram_buffers 0
-set sram_master [[ord::get_db] findMaster $::env(LP_SRAM_CLOCK_BUFFER)]
-foreach iterm $sram_pins {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest {}
-  set shortest {}
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$shortest eq "" || $distance < $shortest} {
-      set shortest $distance
-      set nearest $leaf
-    }
-  }
-  set buffer [odb::dbInst_create $block $sram_master sram_clock_buffer_$sram_buffers]
-  set net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set macro [[$iterm getInst] getBBox]
-  set x [expr {[$box xMin] <= [$macro xMin] + 1000 ? [$macro xMin] - 2000 : [$macro xMax] + 1000}]
-  set x [expr {max([$core xMin], min([$core xMax] - [$sram_master getWidth], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$sram_master getHeight], $pin_y))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr sram_buffers
-}
-puts "cts: $sram_buffers SRAM clock pins on buffers of their own, beside [llength $leaves] leaf buffers"
 
 detailed_placement
 estimate_parasitics -placement
@@ -377,6 +368,47 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
+set leaves [tree_leaves $root_net]
+if {![llength $leaves]} {
+  error "cts: the tree has no leaf buffer"
+}
+
+# A leaf that drove an SRAM clock pin beside its registers gave those registers 128 ps edges at TT, so each
+# SRAM pin gets a tree buffer of its own, driven from the net ahead of the nearest leaf and placed beside the
+# pin, which keeps it at the leaves' level. They are hung after the delay trim, so that an SRAM follows the
+# trim of its leaf.
+set sram_buffers 0
+set sram_master [[ord::get_db] findMaster $::env(LP_SRAM_CLOCK_BUFFER)]
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  set shortest {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$shortest eq "" || $distance < $shortest} {
+      set shortest $distance
+      set nearest $leaf
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_master sram_clock_buffer_$sram_buffers]
+  set net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {[$box xMin] <= [$macro xMin] + 1000 ? [$macro xMin] - 2000 : [$macro xMax] + 1000}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$sram_master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$sram_master getHeight], $pin_y))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
+}
+puts "cts: $sram_buffers SRAM clock pins on buffers of their own, beside [llength $leaves] leaf buffers"
+
 detailed_placement
 estimate_parasitics -placement
 
