@@ -375,8 +375,9 @@ if {![llength $leaves]} {
 
 # A leaf that drove an SRAM clock pin beside its registers gave those registers 128 ps edges at TT, so each
 # SRAM pin gets a tree buffer of its own, driven from the net ahead of the nearest leaf and placed beside the
-# pin, which keeps it at the leaves' level. They are hung after the delay trim, so that an SRAM follows the
-# trim of its leaf.
+# pin, which keeps it at the leaves' level. They are hung after the delay trim from the net above the leaf's
+# delay buffers, with as many of their own, so that an SRAM follows the trim of its leaf without loading a
+# delay buffer with the wire to the macro.
 set sram_buffers 0
 set sram_master [[ord::get_db] findMaster $::env(LP_SRAM_CLOCK_BUFFER)]
 foreach iterm $sram_pins {
@@ -393,10 +394,17 @@ foreach iterm $sram_pins {
       set nearest $leaf
     }
   }
+  # above the leaf's delay buffers, if it has any, with a chain of its own as long
+  set source [[$nearest findITerm A] getNet]
+  set delays 0
+  while {[set driver [$source getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+    incr delays
+  }
   set buffer [odb::dbInst_create $block $sram_master sram_clock_buffer_$sram_buffers]
   set net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set macro [[$iterm getInst] getBBox]
@@ -405,6 +413,9 @@ foreach iterm $sram_pins {
   set y [expr {max([$core yMin], min([$core yMax] - [$sram_master getHeight], $pin_y))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  if {$delays} {
+    insert_delay $buffer $delays
+  }
   incr sram_buffers
 }
 puts "cts: $sram_buffers SRAM clock pins on buffers of their own, beside [llength $leaves] leaf buffers"
@@ -558,6 +569,13 @@ if {[info exists ::env(LP_CTS_TRIAL)] && $::env(LP_CTS_TRIAL)} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -setup_margin $::env(SETUP_SLACK_MARGIN_PS)
+
+# power recovery: tie cells beside their loads, slower flavours and smaller repair buffers where the slack
+# allows, needless repair buffers removed
+source lp/recover.tcl
+lp_split_ties $::env(LP_TIE_DISTANCE_UM)
+lp_recover_power $::env(SETUP_SLACK_MARGIN_PS)
+lp_remove_needless_buffers
 
 detailed_placement
 optimize_mirroring

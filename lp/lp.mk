@@ -19,7 +19,7 @@ CORE_UTILIZATION = $(LP_CORE_UTILIZATION)
 
 # the level's own tree stage and its settings
 cts_SCRIPT = lp/cts.tcl
-cts_INPUTS = lp/cts.tcl lp/scan_order.tcl $(COMMON_INPUTS)
+cts_INPUTS = lp/cts.tcl lp/scan_order.tcl lp/recover.tcl $(COMMON_INPUTS)
 cts_SETTINGS = $(LP_CTS_SETTINGS)
 cts_COMMAND = $(call openroad_command,lp/cts.tcl)
 endif
@@ -35,8 +35,9 @@ export LP_CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export LP_CTS_DELAY_SS_PS = 35
 export LP_CTS_DELAY_FF_PS = 17.5
 export LP_SCAN_BIN_PS = 5
+export LP_TIE_DISTANCE_UM = 20
 LP_CTS_SETTINGS = $(LP_CTS_ROOT_BUFFER) $(LP_CTS_BUFFERS) $(LP_CTS_LEAF_BUFFER) $(LP_CTS_ARGS) \
-  $(LP_SRAM_CLOCK_BUFFER) $(LP_CTS_DELAY_BUFFER) $(LP_CTS_DELAY_SS_PS) $(LP_CTS_DELAY_FF_PS) $(LP_SCAN_BIN_PS) $(MIN_CLOCK_ROUTING_LAYER) $(HOLD_SLACK_MARGIN_PS) \
+  $(LP_SRAM_CLOCK_BUFFER) $(LP_CTS_DELAY_BUFFER) $(LP_CTS_DELAY_SS_PS) $(LP_CTS_DELAY_FF_PS) $(LP_SCAN_BIN_PS) $(LP_TIE_DISTANCE_UM) $(MIN_CLOCK_ROUTING_LAYER) $(HOLD_SLACK_MARGIN_PS) \
   $(CHAN_CLK_TOLERANCE_PS) $(CHAN_CLK_MAX_BUFFERS) $(SETUP_SLACK_MARGIN_PS)
 
 # the level's stages from the top: make lp-place, lp-finish and so on. The netlist comes from the ECO's
