@@ -123,3 +123,52 @@ L8    minor    The 128-cycle hold after a write was justified   The text gives 8
                by 64 cycles at 800 MHz; 80 ns is 88 cycles at   still covers 92 with the synchronizer.
                1.1 GHz.
 ===== ======== ================================================ ============================================= ==============================
+
+Release 1.2 review
+------------------
+
+The clock and power plan of release 1.2 (Floorplan document, Release 1.2 clock tree and power) was read
+against the specification, the integration document and the level's tree stage by a reviewer who had not
+written it. The review came after the first routed run of the level had started, so its changes reach the
+layout from run lp-second on. Rows marked open stay on the README's list.
+
+===== ======== ================================================ ============================================= ==============================
+Row   Severity Failing case                                     Change                                        Covered by
+===== ======== ================================================ ============================================= ==============================
+P1    serious  Leaves were sized by the 184 fF limit, which     Leaf and SRAM clock buffers are BUFx8. A      signoff clocks (60 ps at TT),
+               never binds. At TT a BUFx6f edge is 73 ps at     session at TT on the second tree stage found  TT slew on the tree stage
+               46 fF and a BUFx4 61 ps at one SRAM pin, over    57 clock pins over 60 ps, three of them 177   checkpoint
+               the sign-off's 60 ps clock slew.                 to 195 ps on the root net (row P6).
+P2    serious  The plan did not add up its own tree. At 44 fF   Open: the budget is taken from the sign-off's signoff power (clock_power_mw)
+               a leaf, the leaf nets alone would switch 5.6 mW. figure on the routed level. At the tree stage
+                                                                the clock group fell from 2.93 to 1.61 mW
+                                                                (SS, default activity).
+P3    serious  SRAM clock buffers hung before the delay trim    The SRAM buffers are hung after the trim,     make report-clock-tree (SRAM
+               stay on the leaf's input net, so an SRAM whose   from the input net of the nearest leaf as     pins less register mean)
+               leaf gets k delay buffers is clocked k steps     trimmed.
+               early, at the cost of setup into it.
+P4    serious  One BUFx2 (36 ps SS, 18 ps FF) is the only trim  Open: a finer step (leaf drive, sinks moved   make report-clock-tree (skew)
+               step, which leaves the 35 ps SS target without   between leaves). The plan now states the
+               margin; the script's rule was not the plan's.    rule that the script applies.
+P5    serious  The chan_clk branch is all BUFx12, so each       Open: a last branch buffer of another size,   check-clock-pin
+               buffer moves the SS and FF errors by 29 and 16   and a tighter tree-stage tolerance.
+               ps and only one length fits.
+P6    serious  The mux is neither placed nor held; it moved     A BUFx12 root buffer at the centre of the     TT slew on the tree stage
+               165 um during the tree stage and drove the tree  root's loads drives them, and the branch      checkpoint, check-clock-pin
+               tops and the branch over a long net.             starts from it.
+P7    serious  The 900 hold buffers are not derived. Derates    Open: the count is measured, not derived;     make report-hold-buffers
+               on the unshared clock path cost a link near the  1,026 at the tree stage after the scan order.
+               root about 27 ps at FF whatever its skew order.
+P8    serious  Padding early subtrees to the latest raised the  Open: an insertion target and faster late     signoff slack, make
+               mean insertion from 394 to 556 ps at SS, about   branches. The integration document gives the  report-clock-tree
+               16 ps more OCV pessimism on far register pairs.  level's insertion.
+P9    serious  Tie cells, repair buffers and Vt are in the      Open: the recovery step is not in the level.  signoff power
+               issue but not in the plan or the level.
+P10   minor    Skew and hold buffer targets have no failing     Open: thresholds in the two reports.          make report-clock-tree,
+               check.                                                                                         report-hold-buffers
+P11   minor    The scan order lengthens links within a bin,     Open: order by leaf within a bin and end the  signoff slack (shift, FF),
+               and each chain now ends on its earliest clock.   chains near the mean.                         check-scan
+P12   minor    Inner levels are all BUFx12 in the trial, not    The plan gives the builder's choice as        make report-clock-tree
+               "BUFx4 to BUFx12", and the routing rule and      measured.
+               dummy load places are not given.
+===== ======== ================================================ ============================================= ==============================

@@ -265,3 +265,121 @@ Flops with an asynchronous reset and the first stage of every synchronizer stay 
 global placement the scan flops are cut into eight vertical stripes of equal count, one chain each, west to
 east; a chain runs up the west half of its stripe and down the east half, from ``scan_in[i]`` to
 ``scan_out[i]``, so the chain lengths differ by at most one.
+
+Release 1.2 clock tree and power
+--------------------------------
+
+Release 1.2 (level ``mrc_lp``) is a new layout of the release 1.1 RTL for less power. It keeps the outline,
+the macro places, the keep-out, the power grid and every pin of releases 1.0 and 1.1, so that a top can swap
+its views for those of release 1.1. Synthesis is the frozen script on the patched copy, whose instance area
+is 19,217 um2 against 19,060 um2 at release 1.0. The flow sizes the core from that area, so the level's
+utilization target is 0.52425, the value that gives the same 204.228 x 181.710 um outline. Placement, the
+clock tree and every later stage are free, and every stage except the tree runs the flow's own script.
+
+Power budget
+~~~~~~~~~~~~
+
+At TT on the locked workload release 1.1 draws 185.3 mW, of which the SRAMs and the synthesizer take
+159.5 mW and the cells 25.8 mW. The cells' part splits into 8.04 mW of clock network, 9.98 mW of registers
+and 7.80 mW of logic. The target of 182.5 mW asks for 2.8 mW, 11% of what the layout decides, and the clock
+network must give at least 2.5 mW of it (at most 5.5 mW).
+
+The sign-off's instance table of release 1.1 puts 7.77 mW of the clock network in its 730 BUFx12 (3.90 mW
+internal, 3.86 mW switching of the nets that they drive). A clock net costs C V^2 f, 0.54 mW for each pF at
+0.7 V and 1.1 GHz. The pins that the tree must drive set a floor:
+
+=============================== ======= ============== ============ ==========
+Load                            Count   Pin (fF)       Total (pF)   Power (mW)
+=============================== ======= ============== ============ ==========
+register clock pins (SDFHx1)    6,110   0.48           2.93         1.58
+SRAM clock pins                 37      25             0.93         0.50
+clock gate (ICGx1)              1       about 1        0.00         0.00
+=============================== ======= ============== ============ ==========
+
+Wire and buffer inputs come on top. The saving therefore has to come from the buffers themselves (fewer of
+them, and smaller ones), from the 552 dummy loads and from shorter leaf wiring, not from the sinks.
+
+Tree plan
+~~~~~~~~~
+
+The tree is built by the tree builder with its latency balancing on, from one root at the clock mux output
+(``clock_root``), with the following structure:
+
+=============================== ================= ===================================================
+Part                            Cell              Sizing
+=============================== ================= ===================================================
+root buffer                     BUFx12            at the centre of the builder's two tree tops
+trunk and inner levels          BUFx12            the builder's choice from BUFx4 to BUFx12
+leaf clusters                   BUFx8             at most 30 registers within 40 um
+SRAM clock pins                 BUFx8             one a pin, beside the pin
+delay trim                      BUFx2             ahead of early subtrees, after the builder
+``chan_clk`` branch             BUFx12            a chain from ``clock_root``, trimmed to the mean
+=============================== ================= ===================================================
+
+The sign-off holds every clock pin to 60 ps at TT, and that binds long before any capacitance limit. A leaf
+of 30 registers within 40 um drives 14 fF of clock pins and the wire between them. In the kit's TT tables a
+BUFx6f rises in 38 ps into 23 fF and 73 ps into 46 fF, and at the tree stage 57 clock pins of BUFx6f leaves
+and BUFx4 SRAM buffers were over 60 ps at TT on the placement estimate. BUFx8 (0.85 fF input, 369 fF limit)
+is the leaf and the SRAM pin's buffer. At 30 registers a leaf, the 6,110 registers need about 210 leaves
+against 612 in release 1.1, and every level above drives fewer and smaller inputs. Clusters larger than 30
+or wider than 40 um put the far registers' wire delay into the skew.
+
+The builder picked BUFx12 for every inner level in every trial, each driving about four buffers, so the
+inner levels are not sized by the plan. At the tree stage they are 56 to 58 cells.
+
+The builder leaves the mux driving the tops of the gated tree and of the register tree over one net, and in
+the level's first layout those lay 50 to 140 um apart, with edges of 180 to 195 ps at TT on the weak AO22x2.
+A BUFx12 root buffer (``clock_root_driver``) is therefore placed at the centre of those loads, and the
+``chan_clk`` branch starts from it.
+
+The SRAM clock pins leave the root before the builder runs, as in releases 1.0 and 1.1, because the builder
+would give the macros a tree of their own. After the delay trim, each pin gets its own BUFx8, driven from
+the net ahead of the nearest leaf, above that leaf's delay buffers, with as many delay buffers of its own.
+The SRAM is then clocked at its leaf's time. A 25 fF pin on a leaf would slow that leaf's registers, and a
+buffer hung below a leaf's delay buffer made that BUFx2 drive the wire to the macro and brought its
+registers up to 50 ps late.
+
+The correlator's clock gate (``u_corr.u_bank_gate.u_icg``, 2,112 registers) is balanced by the builder. Its
+latency balancing crashes on the synthesizer's ``USE CLOCK`` output pin (tests/cts_crash), so the tree stage
+marks the pin of the synthesizer's master as a signal while the builder runs and as a clock again before
+anything is saved. The views handed off are not changed. The builder balances with its own delay model, and
+on the placement estimate its branches were still spread by about 75 ps at SS with the gated registers about
+45 ps early. Delay buffers are therefore added ahead of a subtree whose latest register is early, from the
+top of the tree down, so that a whole early branch takes one chain. The count is the one, up to eight, that
+leaves the smaller error at the worse of SS and FF, and the step is the measured delay of the buffers
+placed so far (about 34 ps at SS and 17 ps at FF). The target is the latest register, so the trim raises the
+mean insertion. While the tree is measured, a provisional ``chan_clk`` branch of eight buffers drives the
+port, because without it the registers' arrivals came out about 90 ps off those of the finished stage.
+
+The builder adds a few dummy loads (inverters without output) to even out the loads of leaves at one level.
+They are kept, because they are few (14 to 16 against 552 in release 1.1) and each is one inverter input.
+
+The clock is routed on M4 to M7 with the builder's default rule (double spacing) on its root nets, as in
+release 1.1, and its wires are estimated on M5 before routing. The ``chan_clk`` branch is built and trimmed
+as in release 1.1, against the mean register insertion after the delay trim.
+
+Other recovery
+~~~~~~~~~~~~~~
+
+Every register is already the smallest scan flop (SDFHx1) in RVT, so nothing is left to recover there.
+Release 1.1's hold repair added 1,698 BUFx2: 567 on scan links, 1,117 on functional paths and 14 ahead of
+a fork to both. Most functional chains start at a register.
+
+A scan link is a flop's QN wired to the next flop's SI, so its hold slack at FF is about the clock-to-output
+delay less the SI hold time and the 10 ps margin, less the amount by which the second flop's clock comes
+later than the first's. The placement-ordered chains cross leaves in no particular order, so a link whose
+clocks differ by more than a few picoseconds the wrong way needs a buffer. After the tree, the tree stage
+therefore stitches each chain again: the chain keeps its flops, its ports and its scan-out buffer, the
+flops are taken in bins of 5 ps of FF clock arrival, latest first, and within a bin by height, up and down
+in turn. Every link then runs from a later clock to an earlier one, or within 5 ps. A chain crosses its
+stripe once for each bin (four to six), so the scan wiring grows by about a stripe's height a bin.
+
+The functional hold buffers follow the skew between registers of different leaves, and a tree with half
+the skew of release 1.1 needs fewer.
+
+After hold repair the tree stage recovers power on the placement estimate (lp/recover.tcl). Each tie net's
+loads are split into groups no wider than 20 um, each with a tie cell beside it. Cells off the clock
+network move to a slower flavour (SLVT to LVT to RVT) and repair buffers to a smaller size where every
+path through the cell keeps the 20 ps setup margin and the hold margin, and repair buffers with one load and
+slack both ways are removed. Clock cells, hold buffers, port buffers, scan-out buffers and the ``chan_clk``
+branch are never touched. Each change that breaks a limit or worsens the worst slack is undone.

@@ -23,12 +23,14 @@ eco-tap             1f2d8d4  sign-off     +9.8     0        +8.5      \-        
 release-1.1-attempt 0e52aeb  ECO route    -316.4   -1017.7  +9.2      \-        0     \-         \-
 eco-matched         562435c  sign-off     +14.3    0        +7.7      \-        0     \-         \-
 release-1.1         09a311a  sign-off     +16.0    0        +8.1      \-        0     \-         \-
+lp-first            fbbe1e9  sign-off     +18.7    0        -8.4      0         0     \-         46,982
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)
 except eco-tap, whose figures are the sign-off command's on a layout with the patch nets unrouted, and
 eco-matched and release-1.1, whose figures are the sign-off command's (eco-matched failed electrical on a
-rerouted constant net; release-1.1 passed every check with the release bars). Area is
+rerouted constant net; release-1.1 passed every check with the release bars). The lp rows are the sign-off
+command's figures on release 1.2's layouts, whose cells are its placed_cells figure. Area is
 all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
 7,152 taps and 23 macros; fill and decap cells are left out. Hold is read before any hold repair, which belongs to the clock tree stage. The LAGS = 64
 run was made from the same flow before the parameter was set, in a build folder of its own.
@@ -61,3 +63,9 @@ Records:
   a rerouted constant net that the sign-off found.
 - release-1.1.rst: the ECO built in the release clone, its record run, and the release run that signed
   off both levels with the release bars.
+- lp-tree.rst: release 1.2's tree trials on one placed database (clustering, latency balancing with the
+  crash worked round, the delay trim) and its four tree stages (scan order, slew fixes, power recovery).
+- lp-first.rst: the first routed release 1.2 layout, which met both power targets and failed hold, clock
+  slew and a tie net's slew.
+- lp-second.rst: the layout of the tree stage with every fix of lp-first, judged by the layout checks of the
+  sign-off.

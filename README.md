@@ -15,6 +15,52 @@ doc/design_review.rst and, for chip integration, doc/integration.rst.
 
 ## Status
 
+### Release 1.2 (in progress)
+
+Release 1.2 (level `mrc_lp`) is a new layout of the release 1.1 RTL for less power, as a drop-in replacement
+for release 1.1: the same ports, pins, pin order and outline (the `[frozen]` check against release 1.1's
+routed database), with placement and the clock tree free. It is built by `make lp` in build/mrc_lp/ from
+the netlist of the ECO's synthesis step, with the flow's own scripts except the tree stage lp/cts.tcl. That
+stage uses the tree builder's latency balancing, with the synthesizer's `USE CLOCK` pin shown to the builder
+as a signal while it runs (tests/cts_crash still shows the crash), leaf clusters of 30 registers on BUFx8,
+a BUFx12 root buffer, delay buffers ahead of early subtrees, SRAM clock buffers trimmed with their leaves,
+scan chains stitched again in clock order, and a power recovery step (tie cells beside their loads, slower
+flavours and smaller repair buffers where the slack allows). The plan and its derivation are in the
+Floorplan document (Release 1.2 clock tree and power), its review in doc/design_review.rst (rows P1 to
+P12), and the runs in runs/lp-tree.rst, runs/lp-first.rst and runs/lp-second.rst. Its sign-off
+configuration is signoff/mrc_lp.toml, with the locked limits of signoff/mrc_lp.limits.toml and the targets
+below as goals where the sign-off measures them.
+
+Release 1.2 is not signed off. Its first routed layout (run lp-first, commit fbbe1e9) met both power
+targets and failed hold, clock slew and the slew of one tie net. The fixes are in the tree stage of commit
+d1ff6b2, whose layout is run lp-second.
+
+| Target (release 1.2) | Goal | Release 1.1 | lp-first (fbbe1e9) | Check |
+| --- | --- | --- | --- | --- |
+| power at TT, locked workload | at most 182.5 mW | 185.3 mW | 181.75 mW | signoff goals |
+| clock network power at TT | at most 5.5 mW | 8.04 mW | 4.43 mW | signoff goals |
+| register skew, routed (own) | 35 ps SS, 30 ps FF | 63.9, 53.4 ps | 60.7, 30.3 ps | make report-clock-tree |
+| hold buffers (own) | at most 900 | 1,698 | 1,614 | make report-hold-buffers |
+| setup WNS at SS | at least +10 ps | +16.0 ps | +18.7 ps | signoff goals |
+| hold, every mode and corner | at least +5 ps | +8.1 ps | -8.4 ps (det_cfg, shift, SS) | signoff goals |
+| chan_clk against the mean insertion | within 25 ps | -16.4, -1.2 ps | -8.0, +6.2 ps | check-clock-pin |
+| clock slew at TT | at most 60 ps | 26.8 ps | 80.8 ps | signoff clocks |
+
+Open for release 1.2:
+- The release itself: one `make signoff` with `--release` from a clean clone, SIGNOFF PASS on all three
+  levels, and the level's rows in runs/signoff.csv (`--record`), which no run has written yet.
+- The register skew at the tree stage is over the targets in the latest stage (43.6 ps SS, 34.2 ps FF on
+  the placement estimate), because one BUFx2 is the only trim step (review rows P4, P8).
+- The hold buffer target was met only at the tree stage of lp-second (722); the routed count is that run's.
+- The chan_clk branch is all BUFx12, so only one length fits both corners (review row P5).
+- lp/cts.tcl repeats the session set-up, root rewiring, SRAM hanging and chan_clk branch of flow/cts.tcl,
+  which release 1.0's stage keys freeze.
+- The skew and hold buffer figures have no failing threshold of their own (review row P10).
+- `make signoff` runs the three levels' detailed routes one at a time under a lock; a release from an
+  empty build folder is estimated at about five hours.
+- doc/integration.rst does not yet give release 1.2's clocking figures (insertion, `chan_clk`, port timing
+  against a flat analysis), which wait for the signed-off layout.
+
 ### Release 1.1
 
 Release 1.1 adds `LOCK_LOSSES` (0x0041), which counts the losses of lock that reset the block, so that
@@ -152,7 +198,8 @@ it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools m
 `make finish` writes the routed design of release 1.0 to build/mrc/, and `make views-1.0` extracts it once
 per corner, each corner in a session of its own, and writes the views to build/mrc/views/ with copies of the
 netlist, the abstract and the GDS. `make eco` and `make views-eco1` write the same set for release 1.1
-under build/mrc_eco1/. `make views` writes both. doc/integration.rst tells how to use them; release 1.1
+under build/mrc_eco1/, and `make lp` and `make views-lp` the same set for release 1.2 under build/mrc_lp/.
+`make views` writes all three. doc/integration.rst tells how to use them; release 1.1
 keeps every port, pin, pin position and the outline of release 1.0 (the `[frozen]` check), so a top swaps
 the files of one release for the other's.
 
@@ -172,8 +219,9 @@ the files of one release for the other's.
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD,
 Verilator, Icarus Verilog, KLayout and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`, and GNU patch for the ECO's patched copy. Only `SIGNOFF PASS` from `signoff run
-signoff/mrc.toml` (release 1.0) and `signoff run signoff/mrc_eco1.toml` (release 1.1) counts as signed off.
+`$FLOW_HOME`, GNU patch for the ECO's patched copy and flock (util-linux) for the routing lock. Only
+`SIGNOFF PASS` from `signoff run signoff/mrc.toml` (release 1.0), `signoff run signoff/mrc_eco1.toml`
+(release 1.1) and `signoff run signoff/mrc_lp.toml` (release 1.2) counts as signed off.
 
 ## Test
 
@@ -182,11 +230,14 @@ The test command, which CI runs from `.ci/run`:
     make ci
 
 It runs `signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants`, the synthesizer views
-check, the flow through global placement with its constraint and floorplan checks (`make ci-flow`),
-`signoff run --early` on the placed database, and then makes the release 1.1 patched copy and runs
-`signoff run signoff/mrc_eco1.toml --only lock,design,bench` on it. A rehearsal of commit 562435c in a
-clean clone with an empty HOME took 20 minutes on a loaded machine. Routing and the whole sign-off take hours and are not part
-of CI.
+check, the flow through global placement with its constraint and floorplan checks (`make ci-flow`) and
+`signoff run --early` on the placed database. Beside these, release 1.2's flow runs from the ECO's
+synthesis through global placement with its own checks (`make lp-ci-flow`). Then CI runs `signoff run
+signoff/mrc_eco1.toml --only lock,design,bench` on the release 1.1 patched copy, `signoff run
+signoff/mrc_eco1.toml --early` on the ECO's synthesized netlist, and `signoff run signoff/mrc_lp.toml
+--early` on release 1.2's placed database. A rehearsal of commit fbbe1e9 in a clean clone with an empty
+HOME passed in 43 minutes on a machine that was routing at the same time; its log is not kept. Routing
+and the whole sign-off take hours and are not part of CI.
 
 ## Build
 
@@ -194,14 +245,21 @@ of CI.
     make finish         # clock tree, routing, fill and GDS of release 1.0
     make eco            # release 1.1: patched copy, synthesis, patch, placement, routing, fixing and
                         # finish in build/mrc_eco1/ on the routed release 1.0 database
-    make views          # views of both releases, in build/mrc/views/ and build/mrc_eco1/views/
-    make signoff        # the above, the sign-off command on both releases, then every own check on each
+    make lp             # release 1.2: the ECO's netlist laid out again in build/mrc_lp/ with its own
+                        # clock tree stage (lp/cts.tcl)
+    make views          # views of the three releases, in build/mrc/views/, build/mrc_eco1/views/ and
+                        # build/mrc_lp/views/ (make views-1.0, views-eco1, views-lp)
+    make signoff        # the above, the sign-off command on the three releases, then every own check
+                        # on each
     make gds-picture    # layout picture of the GDS
     make readme-picture # doc/layout.svg from the routed database
     make report-clock-tree report-hold-buffers   # clock tree and hold buffers of the routed design
+    make clock-tree-picture                      # picture of the clock tree over the floorplan
 
-`make signoff` writes the command's reports to build/signoff/mrc/ and build/signoff/mrc_eco1/ and the own
-checks' logs to build/mrc/logs/ and build/mrc_eco1/logs/, and fails if any of them failed. With `make -j3`
+`make signoff` writes the command's reports to build/signoff/mrc/, build/signoff/mrc_eco1/ and
+build/signoff/mrc_lp/ and the own checks' logs to each build folder's logs/, and fails if any of them
+failed. A detailed route peaks near 25 GB, so every routing step of the three levels holds one lock
+(build/.detailed_route.lock) and they run one at a time. With `make -j3`
 the views are written while the command runs. The own checks are `check-views` (the synthesizer's LEF,
 Liberty and model agree), `check-final-floorplan`, `check-keepout` (no cell, grid wire or foreign signal
 wire in the synthesizer's keep-out), `check-clock-pin` (`chan_clk` against the mean register insertion,
