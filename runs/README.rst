@@ -24,6 +24,7 @@ release-1.1-attempt 0e52aeb  ECO route    -316.4   -1017.7  +9.2      \-        
 eco-matched         562435c  sign-off     +14.3    0        +7.7      \-        0     \-         \-
 release-1.1         09a311a  sign-off     +16.0    0        +8.1      \-        0     \-         \-
 lp-first            fbbe1e9  sign-off     +18.7    0        -8.4      0         0     \-         46,982
+lp-second           d1ff6b2  sign-off     -7.6     -11.9    +0.3      0         \-    \-         46,403
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)

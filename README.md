@@ -31,27 +31,32 @@ P12), and the runs in runs/lp-tree.rst, runs/lp-first.rst and runs/lp-second.rst
 configuration is signoff/mrc_lp.toml, with the locked limits of signoff/mrc_lp.limits.toml and the targets
 below as goals where the sign-off measures them.
 
-Release 1.2 is not signed off. Its first routed layout (run lp-first, commit fbbe1e9) met both power
-targets and failed hold, clock slew and the slew of one tie net. The fixes are in the tree stage of commit
-d1ff6b2, whose layout is run lp-second.
+Release 1.2 is not signed off. Its first routed layout (run lp-first, commit fbbe1e9, the whole sign-off)
+met both power targets and failed hold, clock slew and the slew of one tie net. The tree stage of commit
+d1ff6b2 fixed those, and its layout (run lp-second, the sign-off's layout groups only) met both power
+targets again with 941 hold buffers, and failed setup by 7.6 ps on the `det_cfg` input paths, the hold
+goal (+0.3 ps against +5 ps), clock slew on 45 register pins (68.2 ps) and data slew on 81 pins at SS,
+each to be mended by sizing on the routed database. The figures below are those runs'.
 
-| Target (release 1.2) | Goal | Release 1.1 | lp-first (fbbe1e9) | Check |
-| --- | --- | --- | --- | --- |
-| power at TT, locked workload | at most 182.5 mW | 185.3 mW | 181.75 mW | signoff goals |
-| clock network power at TT | at most 5.5 mW | 8.04 mW | 4.43 mW | signoff goals |
-| register skew, routed (own) | 35 ps SS, 30 ps FF | 63.9, 53.4 ps | 60.7, 30.3 ps | make report-clock-tree |
-| hold buffers (own) | at most 900 | 1,698 | 1,614 | make report-hold-buffers |
-| setup WNS at SS | at least +10 ps | +16.0 ps | +18.7 ps | signoff goals |
-| hold, every mode and corner | at least +5 ps | +8.1 ps | -8.4 ps (det_cfg, shift, SS) | signoff goals |
-| chan_clk against the mean insertion | within 25 ps | -16.4, -1.2 ps | -8.0, +6.2 ps | check-clock-pin |
-| clock slew at TT | at most 60 ps | 26.8 ps | 80.8 ps | signoff clocks |
+| Target (release 1.2) | Goal | Release 1.1 | lp-first (fbbe1e9) | lp-second (d1ff6b2) | Check |
+| --- | --- | --- | --- | --- | --- |
+| power at TT, locked workload | at most 182.5 mW | 185.3 mW | 181.75 mW | 181.76 mW | signoff goals |
+| clock network power at TT | at most 5.5 mW | 8.04 mW | 4.43 mW | 4.65 mW | signoff goals |
+| register skew, routed (own) | 35 ps SS, 30 ps FF | 63.9, 53.4 ps | 60.7, 30.3 ps | 43.0, 33.2 ps | make report-clock-tree |
+| hold buffers (own) | at most 900 | 1,698 | 1,614 | 941 | make report-hold-buffers |
+| setup WNS at SS | at least +10 ps | +16.0 ps | +18.7 ps | -7.6 ps (det_cfg to u_ingress.beat_llr_reg) | signoff goals |
+| hold, every mode and corner | at least +5 ps | +8.1 ps | -8.4 ps (det_cfg, shift, SS) | +0.3 ps | signoff goals |
+| chan_clk against the mean insertion | within 25 ps | -16.4, -1.2 ps | -8.0, +6.2 ps | +12.4, +6.4 ps | check-clock-pin |
+| clock slew at TT | at most 60 ps | 26.8 ps | 80.8 ps | 68.2 ps | signoff clocks |
 
 Open for release 1.2:
 - The release itself: one `make signoff` with `--release` from a clean clone, SIGNOFF PASS on all three
   levels, and the level's rows in runs/signoff.csv (`--record`), which no run has written yet.
-- The register skew at the tree stage is over the targets in the latest stage (43.6 ps SS, 34.2 ps FF on
-  the placement estimate), because one BUFx2 is the only trim step (review rows P4, P8).
-- The hold buffer target was met only at the tree stage of lp-second (722); the routed count is that run's.
+- The register skew misses its targets: 43.0 ps at SS and 33.2 ps at FF routed in lp-second, because one
+  BUFx2 is the only trim step (review rows P4, P8).
+- Setup, the hold goal, clock slew and data slew of lp-second (above); the level has no scripted sizing
+  step on the routed database yet.
+- The hold buffers are 941 against the target of 900 (722 at the tree stage; the route stage adds repair).
 - The chan_clk branch is all BUFx12, so only one length fits both corners (review row P5).
 - lp/cts.tcl repeats the session set-up, root rewiring, SRAM hanging and chan_clk branch of flow/cts.tcl,
   which release 1.0's stage keys freeze.
@@ -235,8 +240,9 @@ check, the flow through global placement with its constraint and floorplan check
 synthesis through global placement with its own checks (`make lp-ci-flow`). Then CI runs `signoff run
 signoff/mrc_eco1.toml --only lock,design,bench` on the release 1.1 patched copy, `signoff run
 signoff/mrc_eco1.toml --early` on the ECO's synthesized netlist, and `signoff run signoff/mrc_lp.toml
---early` on release 1.2's placed database. A rehearsal of commit fbbe1e9 in a clean clone with an empty
-HOME passed in 43 minutes on a machine that was routing at the same time; its log is not kept. Routing
+--early` on release 1.2's placed database. Rehearsals in a clean clone with an empty HOME passed for
+commit fbbe1e9 in 43 minutes and for commit d1ff6b2 in 34 minutes, both on a machine that was routing at
+the same time; their logs are not kept. Routing
 and the whole sign-off take hours and are not part of CI.
 
 ## Build
