@@ -128,8 +128,8 @@ Release 1.2 review
 ------------------
 
 The clock and power plan of release 1.2 (Floorplan document, Release 1.2 clock tree and power) was read
-against the specification, the integration document and the level's tree stage by a reviewer who had not
-written it. The review came after the first routed run of the level had started, so its changes reach the
+in a fresh review, apart from its writing, against the specification, the integration document and the
+level's tree stage. The review came after the first routed run of the level had started, so its changes reach the
 layout from run lp-second on. Rows marked open stay on the README's list.
 
 ===== ======== ================================================ ============================================= ==============================
