@@ -22,6 +22,20 @@ cts_SCRIPT = lp/cts.tcl
 cts_INPUTS = lp/cts.tcl lp/scan_order.tcl lp/recover.tcl $(COMMON_INPUTS)
 cts_SETTINGS = $(LP_CTS_SETTINGS)
 cts_COMMAND = $(call openroad_command,lp/cts.tcl)
+
+# The routed database is fixed on its extracted wires by a stage of its own (lp/fix.tcl), which the finish
+# stage then reads as route.odb.
+STAGES = synth floorplan pdn global_place place cts route fix finish
+route_OUTPUT = $(BUILD_DIR)/routed.odb
+route_COMMAND = { $(ROUTE_LOCK) $(call openroad_command,flow/route.tcl) && mv $(BUILD_DIR)/route.odb $(BUILD_DIR)/routed.odb; }
+fix_PREVIOUS = route
+fix_SCRIPT = lp/fix.tcl
+fix_INPUTS = lp/fix.tcl lp/recover.tcl eco/session.tcl $(COMMON_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+fix_SETTINGS = $(LP_FIX_SETTINGS) $(route_SETTINGS)
+fix_OUTPUT = $(BUILD_DIR)/route.odb
+fix_COMMAND = $(ROUTE_LOCK) $(call openroad_command,lp/fix.tcl)
+finish_PREVIOUS = fix
+.PHONY: fix
 endif
 
 # the level's settings, part of its stage keys
@@ -36,13 +50,20 @@ export LP_CTS_DELAY_SS_PS = 35
 export LP_CTS_DELAY_FF_PS = 17.5
 export LP_SCAN_BIN_PS = 5
 export LP_TIE_DISTANCE_UM = 20
+export LP_FIX_CLOCK_SLEW_PS = 54
+export LP_FIX_SLEW_MARGIN_PCT = 10
+export LP_FIX_SETUP_MARGIN_PS = 15
+# The moved leaves' wires are estimated until they are routed, and a hold margin of 10 ps left 4.0 ps on
+# scan links out of a moved leaf (run lp-second-fix).
+export LP_FIX_HOLD_MARGIN_PS = 15
+LP_FIX_SETTINGS = $(LP_FIX_CLOCK_SLEW_PS) $(LP_FIX_SLEW_MARGIN_PCT) $(LP_FIX_SETUP_MARGIN_PS) $(LP_FIX_HOLD_MARGIN_PS)
 LP_CTS_SETTINGS = $(LP_CTS_ROOT_BUFFER) $(LP_CTS_BUFFERS) $(LP_CTS_LEAF_BUFFER) $(LP_CTS_ARGS) \
   $(LP_SRAM_CLOCK_BUFFER) $(LP_CTS_DELAY_BUFFER) $(LP_CTS_DELAY_SS_PS) $(LP_CTS_DELAY_FF_PS) $(LP_SCAN_BIN_PS) $(LP_TIE_DISTANCE_UM) $(MIN_CLOCK_ROUTING_LAYER) $(HOLD_SLACK_MARGIN_PS) \
   $(CHAN_CLK_TOLERANCE_PS) $(CHAN_CLK_MAX_BUFFERS) $(SETUP_SLACK_MARGIN_PS)
 
 # the level's stages from the top: make lp-place, lp-finish and so on. The netlist comes from the ECO's
 # synthesis step, and the sub-make builds in $(LP_DIR).
-LP_STAGES = $(addprefix lp-,$(STAGES) ci-flow)
+LP_STAGES = $(addprefix lp-,synth floorplan pdn global_place place cts route fix finish ci-flow)
 .PHONY: $(LP_STAGES) lp
 $(LP_STAGES): lp-%: eco-synth
 	+@$(MAKE) --no-print-directory LEVEL=lp BUILD_DIR=$(LP_DIR) $*
