@@ -117,7 +117,7 @@ L6    minor    After scan shift the fall-detecting flops hold   The count is def
                shifted data, so "defined again after ``rst_n``" pulse that begins after ``scan_mode`` falls,
                could be met by a pulse during test, and "held"  and ``rst_n`` clears it in scan mode too.
                clashed with the asynchronous clear.
-L7    minor    Release 1.0 reads 0 at 0x0041, so firmware could ``ID`` is 0x4D524302 from release 1.1.       every run (register reads)
+L7    minor    Release 1.0 reads 0 at 0x0041, so firmware could ``ID`` is 0x4D524302 from release 1.1.        every run (register reads)
                not tell an absent register from no loss.
 L8    minor    The 128-cycle hold after a write was justified   The text gives 88 cycles at 1.1 GHz; 128      test=synth
                by 64 cycles at 800 MHz; 80 ns is 88 cycles at   still covers 92 with the synchronizer.
@@ -162,8 +162,10 @@ P7    serious  The 900 hold buffers are not derived. Derates    Open: the count 
 P8    serious  Padding early subtrees to the latest raised the  Open: an insertion target and faster late     signoff slack, make
                mean insertion from 394 to 556 ps at SS, about   branches. The integration document gives the  report-clock-tree
                16 ps more OCV pessimism on far register pairs.  level's insertion.
-P9    serious  Tie cells, repair buffers and Vt are in the      Open: the recovery step is not in the level.  signoff power
-               issue but not in the plan or the level.
+P9    serious  Tie cells, repair buffers and Vt are in the      The tree stage recovers them (lp/recover.tcl, signoff power, signoff
+               issue but not in the plan or the level.          from run lp-second on), and the fixing step   electrical
+                                                                repairs the slews that it left on routed
+                                                                wires.
 P10   minor    Skew and hold buffer targets have no failing     Open: thresholds in the two reports.          make report-clock-tree,
                check.                                                                                         report-hold-buffers
 P11   minor    The scan order lengthens links within a bin,     Open: order by leaf within a bin and end the  signoff slack (shift, FF),

@@ -383,3 +383,26 @@ network move to a slower flavour (SLVT to LVT to RVT) and repair buffers to a sm
 path through the cell keeps the 20 ps setup margin and the hold margin, and repair buffers with one load and
 slack both ways are removed. Clock cells, hold buffers, port buffers, scan-out buffers and the ``chan_clk``
 branch are never touched. Each change that breaks a limit or worsens the worst slack is undone.
+
+Fixing step on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout is mended by a stage of its own (lp/fix.tcl, ``make lp-fix``) between routing and
+finish, on wires extracted from the routed database with the kit's rules. Its session holds SS, TT and FF,
+and it reads the constraints after the parasitics, so that the port budgets count from the same reference
+register as the sign-off's. Read on the placement estimate, that register came 11.7 ps later on the routed
+database of run lp-second, and setup read 11.7 ps better than the sign-off's.
+
+The step works in this order:
+
+1. Every tree buffer that drives a clock pin over 54 ps at TT, 6 ps inside the sign-off's limit, moves to
+   the centre of its sinks and becomes a BUFx12. The tree builder placed five leaf buffers 13 to 22 um from
+   their clusters, four of them in one row at y = 96.9 um, and their far registers saw 66 to 68 ps.
+2. Slew and capacitance are repaired with a 10% margin. The power recovery chose slower flavours and
+   smaller drivers on the placement estimate, and 81 data pins were over 320 ps at SS on the routed wires.
+3. Setup is repaired to a 15 ps margin, against the goal of 10 ps.
+4. Hold is repaired to a 15 ps margin, against the goal of 5 ps. The moved leaves' nets are estimated until
+   they are routed again, and with a 10 ps margin the step left 4.0 ps on scan links out of a moved leaf.
+
+The changed and new cells are legalized with every other cell locked, and only their nets are routed again.
+The step's summary (reports/fix.summary) gives its figures before and after, each on fresh extraction.

@@ -126,7 +126,7 @@ check-cells         SLVT 9,222 of 47,229 cells (19.5%), utilization 54.5% (51.9%
                     synthesis)
 check-scan          8 chains of 759 and 760 flops shifted through the final netlist,     pass
                     800 bits each, no mismatch
-check-four-state    no unknown or floating control output 457 cycles after release      pass
+check-four-state    no unknown or floating control output 457 cycles after release       pass
 views               Liberty and SPEF for SS, TT and FF, each in a session of its own;    pass
                     ``llr_valid`` 230.2, 150.0 and 107.3 ps after ``chan_clk``
 =================== ==================================================================== ======

@@ -30,7 +30,7 @@ Figure                                          Release 1.1    lp-first       Ta
 ``clock_slew_ps`` at TT                         26.8           80.8           60 (limit)
 ``clock_latency_ns``                            0.429          0.582          \-
 ``clock_skew_ns`` (the sign-off's)              0.064          0.061          \-
-register skew, routed (own), SS / FF (ps)      63.9 / 53.4    60.7 / 30.3    35 / 30
+register skew, routed (own), SS / FF (ps)       63.9 / 53.4    60.7 / 30.3    35 / 30
 gated less free mean insertion, SS / FF (ps)    -15.7 / -10.3  +21.2 / +0.2   \-
 ``chan_clk`` less mean insertion, SS / FF (ps)  -16.4 / -1.2   -8.0 / +6.2    within 25
 hold buffers (instance names)                   1,698          1,614          900

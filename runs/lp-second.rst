@@ -30,7 +30,7 @@ Figure                                          Release 1.1    lp-first       lp
 ``hold_slack_ns``, every mode and corner (ps)   +8.1           -8.4           +0.3           +5
 ``clock_slew_ps`` at TT                         26.8           80.8           68.2           60 (limit)
 ``clock_latency_ns``                            0.429          0.582          0.493          \-
-register skew, routed (own), SS / FF (ps)      63.9 / 53.4    60.7 / 30.3    43.0 / 33.2    35 / 30
+register skew, routed (own), SS / FF (ps)       63.9 / 53.4    60.7 / 30.3    43.0 / 33.2    35 / 30
 gated less free mean insertion, SS / FF (ps)    -15.7 / -10.3  +21.2 / +0.2   +3.4 / -5.0    \-
 ``chan_clk`` less mean insertion, SS / FF (ps)  -16.4 / -1.2   -8.0 / +6.2    +12.4 / +6.4   within 25
 hold buffers (instance names)                   1,698          1,614          941            900

@@ -24,20 +24,19 @@ The record check found every one of the fifteen figures equal to runs/signoff.cs
 renewed. Every own check passed (check-views, check-final-floorplan, check-keepout, check-clock-pin,
 check-cells, check-scan, check-four-state).
 
-=============================== ============================ ============================
-Figure                          closure                      release-1.0
-=============================== ============================ ============================
-verdict                         PASS, 29 passed              PASS, 29 passed, release bars
-setup, func, SS                 +17.1 ps                     +17.1 ps
-hold, every mode and corner     +0.1 ps                      +0.1 ps
-IR drop VSS (worst rail)        1.55%                        1.55%
-power, TT                       185.2 mW                     185.2 mW
-wire                            250,592 um                   250,592 um
-die area                        37,110.3 um2                 37,110.3 um2
-``llr_valid`` after ``chan_clk``, 231.2 ps (old views)       222.6 ps
-SS model
-minutes, clean clone            122                          131
-=============================== ============================ ============================
+=========================================== ============================ ============================
+Figure                                      closure                      release-1.0
+=========================================== ============================ ============================
+verdict                                     PASS, 29 passed              PASS, 29 passed, release bars
+setup, func, SS                             +17.1 ps                     +17.1 ps
+hold, every mode and corner                 +0.1 ps                      +0.1 ps
+IR drop VSS (worst rail)                    1.55%                        1.55%
+power, TT                                   185.2 mW                     185.2 mW
+wire                                        250,592 um                   250,592 um
+die area                                    37,110.3 um2                 37,110.3 um2
+``llr_valid`` after ``chan_clk``, SS model  231.2 ps (old views)         222.6 ps
+minutes, clean clone                        122                          131
+=========================================== ============================ ============================
 
 Not checked: the views' Liberty against a flat analysis at TT, and the scan ports' arcs (doc/integration.rst,
 Port timing).
