@@ -166,8 +166,10 @@ P9    serious  Tie cells, repair buffers and Vt are in the      The tree stage r
                issue but not in the plan or the level.          from run lp-second on), and the fixing step   electrical
                                                                 repairs the slews that it left on routed
                                                                 wires.
-P10   minor    Skew and hold buffer targets have no failing     Open: thresholds in the two reports.          make report-clock-tree,
-               check.                                                                                         report-hold-buffers
+P10   minor    Skew and hold buffer targets have no failing     The two reports fail on a given target, and   make lp-reports
+               check.                                           ``make lp-reports`` gives them the level's
+                                                                (35 ps SS, 30 ps FF, 900 buffers). Seen
+                                                                failing on run lp-second-fix.
 P11   minor    The scan order lengthens links within a bin,     Open: order by leaf within a bin and end the  signoff slack (shift, FF),
                and each chain now ends on its earliest clock.   chains near the mean.                         check-scan
 P12   minor    Inner levels are all BUFx12 in the trial, not    The plan gives the builder's choice as        make report-clock-tree

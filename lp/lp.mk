@@ -68,3 +68,16 @@ LP_STAGES = $(addprefix lp-,synth floorplan pdn global_place place cts route fix
 $(LP_STAGES): lp-%: eco-synth
 	+@$(MAKE) --no-print-directory LEVEL=lp BUILD_DIR=$(LP_DIR) $*
 lp: lp-finish
+
+# the level's own targets for the routed register skew and the hold buffers, which fail the reports when
+# missed (Floorplan document, release 1.2)
+LP_SKEW_TARGET_PS = ss 35 ff 30
+LP_HOLD_BUFFER_TARGET = 900
+.PHONY: lp-reports
+lp-reports:
+	@status=0; \
+	$(MAKE) --no-print-directory report-clock-tree BUILD_DIR=$(LP_DIR) CHECK_DB=$(LP_DIR)/final.odb \
+	  CLOCK_TREE_SKEW_TARGET_PS='$(LP_SKEW_TARGET_PS)' || status=1; \
+	$(MAKE) --no-print-directory report-hold-buffers BUILD_DIR=$(LP_DIR) CHECK_DB=$(LP_DIR)/final.odb \
+	  HOLD_BUFFER_TARGET=$(LP_HOLD_BUFFER_TARGET) POWER_TABLE=$(SIGNOFF_LP_OUT)/power/instances.tsv || status=1; \
+	exit $$status

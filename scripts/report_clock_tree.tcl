@@ -215,6 +215,7 @@ foreach group {all free gated} {
   say [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %5d-%d" $group $count $low $average $high [expr {$high - $low}] \
     [lindex $depth 0] [lindex $depth end]]
   dict set means_by_group $group $average
+  dict set skews $group [expr {$high - $low}]
 }
 if {[dict exists $means_by_group gated]} {
   say [format "gated less free mean insertion %+.1f ps" \
@@ -343,6 +344,24 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing [lsort -st
   say [format "  %-28s %5d" $master $count]
 }
 
+# A level's skew target, when one is given as corner and picoseconds (for example "ss 35 ff 30"), fails
+# the report when missed.
+set targets [expr {[info exists ::env(CLOCK_TREE_SKEW_TARGET_PS)] ? $::env(CLOCK_TREE_SKEW_TARGET_PS) : ""}]
+set missed 0
+if {[llength $targets]} {
+  if {![dict exists $targets $corner]} {
+    stop "CLOCK_TREE_SKEW_TARGET_PS gives no target at $corner"
+  }
+  set target [dict get $targets $corner]
+  set missed [expr {[dict get $skews all] > $target}]
+  say [format "target: register skew %.1f ps at %s, at most %s ps, %s" [dict get $skews all] $corner $target \
+    [expr {$missed ? "missed" : "met"}]]
+}
+
 close $report
+if {$missed} {
+  puts "CLOCK_TREE FAIL"
+  exit 1
+}
 puts "CLOCK_TREE DONE"
 exit 0

@@ -173,5 +173,16 @@ foreach inst $holds {
 }
 puts "masters: [join [lmap {master count} $sizes {format "%d %s" $count $master}] {, }]"
 
+# a level's target for the count, when one is given, fails the report when missed
+if {[info exists ::env(HOLD_BUFFER_TARGET)] && $::env(HOLD_BUFFER_TARGET) ne ""} {
+  set target $::env(HOLD_BUFFER_TARGET)
+  if {[llength $holds] > $target} {
+    puts "target: [llength $holds] hold buffers, at most $target, missed"
+    puts "HOLD_BUFFERS FAIL"
+    exit 1
+  }
+  puts "target: [llength $holds] hold buffers, at most $target, met"
+}
+
 puts "HOLD_BUFFERS DONE"
 exit 0
