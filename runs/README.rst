@@ -25,6 +25,7 @@ eco-matched         562435c  sign-off     +14.3    0        +7.7      \-        
 release-1.1         09a311a  sign-off     +16.0    0        +8.1      \-        0     \-         \-
 lp-first            fbbe1e9  sign-off     +18.7    0        -8.4      0         0     \-         46,982
 lp-second           d1ff6b2  sign-off     -7.6     -11.9    +0.3      0         \-    \-         46,403
+lp-second-fix       11365d0  sign-off     +14.7    0        +4.0      \-        \-    \-         46,523
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)
@@ -70,3 +71,5 @@ Records:
   slew and a tie net's slew.
 - lp-second.rst: the layout of the tree stage with every fix of lp-first, judged by the layout checks of the
   sign-off.
+- lp-second-fix.rst: the fixing step on lp-second's routed database, the port budgets' reference register
+  that the step first read on the placement estimate, and the hold left on scan links out of moved leaves.
