@@ -204,21 +204,21 @@ it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools m
 per corner, each corner in a session of its own, and writes the views to build/mrc/views/ with copies of the
 netlist, the abstract and the GDS. `make eco` and `make views-eco1` write the same set for release 1.1
 under build/mrc_eco1/, and `make lp` and `make views-lp` the same set for release 1.2 under build/mrc_lp/.
-`make views` writes all three. doc/integration.rst tells how to use them; release 1.1
-keeps every port, pin, pin position and the outline of release 1.0 (the `[frozen]` check), so a top swaps
-the files of one release for the other's.
+`make views` writes all three. doc/integration.rst tells how to use them. Releases 1.1 and 1.2
+keep every port, pin, pin position and the outline of release 1.0 (the `[frozen]` checks), so a top swaps
+the files of one release for another's.
 
-| View | Release 1.0 (make finish, make views-1.0) | Release 1.1 (make eco, make views-eco1) |
-| --- | --- | --- |
-| GDS (SRAM and synthesizer cells empty) | build/mrc/final.gds, copied to build/mrc/views/final.gds | build/mrc_eco1/final.gds, copied to build/mrc_eco1/views/final.gds |
-| LEF abstract | build/mrc/mrc.lef, copied to build/mrc/views/mrc.lef | build/mrc_eco1/mrc.lef, copied to build/mrc_eco1/views/mrc.lef |
-| netlist, scan stitched | build/mrc/final.v, copied to build/mrc/views/final.v | build/mrc_eco1/final.v, copied to build/mrc_eco1/views/final.v |
-| DEF | build/mrc/final.def | build/mrc_eco1/final.def |
-| Liberty, SS, TT and FF | build/mrc/views/mrc_ss.lib, mrc_tt.lib, mrc_ff.lib | build/mrc_eco1/views/mrc_ss.lib, mrc_tt.lib, mrc_ff.lib |
-| SPEF, SS, TT and FF | build/mrc/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef | build/mrc_eco1/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef |
-| SDC for the block's own use, functional mode | build/mrc/views/mrc.sdc | build/mrc_eco1/views/mrc.sdc |
-| SDC resolved at each corner, both modes | build/mrc/views/mrc_func_ss.sdc, _tt, _ff and mrc_shift_ss.sdc, _tt, _ff | build/mrc_eco1/views/, the same names |
-| synthesizer views | views/freq_synth.lef, views/freq_synth_{ss,tt,ff}.lib in the checkout | the same files |
+| View | Release 1.0 (make finish, make views-1.0) | Release 1.1 (make eco, make views-eco1) | Release 1.2 (make lp, make views-lp) |
+| --- | --- | --- | --- |
+| GDS (SRAM and synthesizer cells empty) | build/mrc/final.gds, copied to build/mrc/views/final.gds | build/mrc_eco1/final.gds, copied to build/mrc_eco1/views/final.gds | build/mrc_lp/final.gds, copied to build/mrc_lp/views/final.gds |
+| LEF abstract | build/mrc/mrc.lef, copied to build/mrc/views/mrc.lef | build/mrc_eco1/mrc.lef, copied to build/mrc_eco1/views/mrc.lef | build/mrc_lp/mrc.lef, copied to build/mrc_lp/views/mrc.lef |
+| netlist, scan stitched | build/mrc/final.v, copied to build/mrc/views/final.v | build/mrc_eco1/final.v, copied to build/mrc_eco1/views/final.v | build/mrc_lp/final.v, copied to build/mrc_lp/views/final.v |
+| DEF | build/mrc/final.def | build/mrc_eco1/final.def | build/mrc_lp/final.def |
+| Liberty, SS, TT and FF | build/mrc/views/mrc_ss.lib, mrc_tt.lib, mrc_ff.lib | build/mrc_eco1/views/mrc_ss.lib, mrc_tt.lib, mrc_ff.lib | build/mrc_lp/views/mrc_ss.lib, mrc_tt.lib, mrc_ff.lib |
+| SPEF, SS, TT and FF | build/mrc/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef | build/mrc_eco1/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef | build/mrc_lp/views/mrc_ss.spef, mrc_tt.spef, mrc_ff.spef |
+| SDC for the block's own use, functional mode | build/mrc/views/mrc.sdc | build/mrc_eco1/views/mrc.sdc | build/mrc_lp/views/mrc.sdc |
+| SDC resolved at each corner, both modes | build/mrc/views/mrc_func_ss.sdc, _tt, _ff and mrc_shift_ss.sdc, _tt, _ff | build/mrc_eco1/views/, the same names | build/mrc_lp/views/, the same names |
+| synthesizer views | views/freq_synth.lef, views/freq_synth_{ss,tt,ff}.lib in the checkout | the same files | the same files |
 
 ## Tools
 
@@ -252,7 +252,8 @@ and the whole sign-off take hours and are not part of CI.
     make eco            # release 1.1: patched copy, synthesis, patch, placement, routing, fixing and
                         # finish in build/mrc_eco1/ on the routed release 1.0 database
     make lp             # release 1.2: the ECO's netlist laid out again in build/mrc_lp/ with its own
-                        # clock tree stage (lp/cts.tcl)
+                        # clock tree stage (lp/cts.tcl) and a fixing stage on the routed database
+                        # (lp/fix.tcl); make lp-<stage> builds up to one stage
     make views          # views of the three releases, in build/mrc/views/, build/mrc_eco1/views/ and
                         # build/mrc_lp/views/ (make views-1.0, views-eco1, views-lp)
     make signoff        # the above, the sign-off command on the three releases, then every own check
@@ -260,6 +261,7 @@ and the whole sign-off take hours and are not part of CI.
     make gds-picture    # layout picture of the GDS
     make readme-picture # doc/layout.svg from the routed database
     make report-clock-tree report-hold-buffers   # clock tree and hold buffers of the routed design
+    make lp-reports                              # both on release 1.2, failing on its targets
     make clock-tree-picture                      # picture of the clock tree over the floorplan
 
 `make signoff` writes the command's reports to build/signoff/mrc/, build/signoff/mrc_eco1/ and
