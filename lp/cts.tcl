@@ -188,6 +188,40 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+# The builder placed five leaf buffers 13 to 22 um from the registers that they clock, four of them in one
+# row at y = 96.9 um, and their far registers saw 66 to 68 ps edges at TT (run lp-second). A leaf buffer
+# that stands more than 5 um from the centre of its sinks' pins moves there before legalization.
+set dbu [$block getDbUnitsPerMicron]
+set leaves_moved 0
+foreach leaf [$block getInsts] {
+  set output [$leaf findITerm Y]
+  if {![string match clkbuf_* [$leaf getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+      || [llength [buffer_loads [$output getNet]]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  lassign [$leaf getLocation] x y
+  set centre_x [expr {$sum_x / $count - [[$leaf getMaster] getWidth] / 2}]
+  set centre_y [expr {$sum_y / $count - [[$leaf getMaster] getHeight] / 2}]
+  if {abs($centre_x - $x) + abs($centre_y - $y) > 5 * $dbu} {
+    $leaf setLocation $centre_x $centre_y
+    incr leaves_moved
+  }
+}
+puts "cts: $leaves_moved leaf buffers moved to the centre of their sinks"
 
 detailed_placement
 estimate_parasitics -placement

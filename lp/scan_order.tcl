@@ -57,6 +57,7 @@ proc scan_only_buffer {inst} {
 
 proc scan_reorder {chains bin_ps arrivals} {
   set report {}
+  set record {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set in_net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
     set out_net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
@@ -126,6 +127,13 @@ proc scan_reorder {chains bin_ps arrivals} {
     [$out_buffer findITerm A] connect $previous
     lappend report [format "scan_order: chain %d, %d flops in %d bins, %d scan buffers removed" $chain \
       [llength $flops] [dict size $binned] $removed]
+    lappend record [format "chain %d: %d flops, %s to %s" $chain [llength $order] [[lindex $order 0] getName] \
+      [[lindex $order end] getName]]
   }
+
+  # the stitching record that check-scan compares the final netlist with, in the global placement's format
+  set handle [open $::reports/scan_chains.txt w]
+  puts $handle [join $record \n]
+  close $handle
   return $report
 }
