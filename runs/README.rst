@@ -26,6 +26,7 @@ release-1.1         09a311a  sign-off     +16.0    0        +8.1      \-        
 lp-first            fbbe1e9  sign-off     +18.7    0        -8.4      0         0     \-         46,982
 lp-second           d1ff6b2  sign-off     -7.6     -11.9    +0.3      0         \-    \-         46,403
 lp-second-fix       11365d0  sign-off     +14.7    0        +4.0      \-        \-    \-         46,523
+lp-third            8fecfa3  sign-off     -46.1    -46.1    +4.8      0         0     \-         46,668
 =================== ======== ============ ======== ======== ========= ========= ===== ========== =========
 
 The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)
@@ -73,3 +74,6 @@ Records:
   sign-off.
 - lp-second-fix.rst: the fixing step on lp-second's routed database, the port budgets' reference register
   that the step first read on the placement estimate, and the hold left on scan links out of moved leaves.
+- lp-third.rst: the level rebuilt at the release run's thread count with the fixing stage, the whole sign-off
+  (setup broken by hold buffers on a long input wire, hold short of its goal), and the stale stitching
+  record that check-scan found.

@@ -20,51 +20,59 @@ doc/design_review.rst and, for chip integration, doc/integration.rst.
 Release 1.2 (level `mrc_lp`) is a new layout of the release 1.1 RTL for less power, as a drop-in replacement
 for release 1.1: the same ports, pins, pin order and outline (the `[frozen]` check against release 1.1's
 routed database), with placement and the clock tree free. It is built by `make lp` in build/mrc_lp/ from
-the netlist of the ECO's synthesis step, with the flow's own scripts except the tree stage lp/cts.tcl. That
-stage uses the tree builder's latency balancing, with the synthesizer's `USE CLOCK` pin shown to the builder
-as a signal while it runs (tests/cts_crash still shows the crash), leaf clusters of 30 registers on BUFx8,
-a BUFx12 root buffer, delay buffers ahead of early subtrees, SRAM clock buffers trimmed with their leaves,
+the netlist of the ECO's synthesis step, with the flow's own scripts except two. The tree stage lp/cts.tcl
+uses the tree builder's latency balancing, with the synthesizer's `USE CLOCK` pin shown to the builder as
+a signal while it runs (tests/cts_crash still shows the crash), leaf clusters of 30 registers on BUFx8, a
+BUFx12 root buffer, delay buffers ahead of early subtrees, SRAM clock buffers trimmed with their leaves,
 scan chains stitched again in clock order, and a power recovery step (tie cells beside their loads, slower
-flavours and smaller repair buffers where the slack allows). The plan and its derivation are in the
-Floorplan document (Release 1.2 clock tree and power), its review in doc/design_review.rst (rows P1 to
-P12), and the runs in runs/lp-tree.rst, runs/lp-first.rst and runs/lp-second.rst. Its sign-off
-configuration is signoff/mrc_lp.toml, with the locked limits of signoff/mrc_lp.limits.toml and the targets
-below as goals where the sign-off measures them.
+flavours and smaller repair buffers where the slack allows). The fixing stage lp/fix.tcl, between routing
+and finish, works on extracted wires: it moves and upsizes leaf buffers whose far registers see edges over
+54 ps at TT, and repairs slew, setup and hold. The plan and its derivation are in the Floorplan document
+(Release 1.2 clock tree and power, with the fixing step), its review in doc/design_review.rst (rows P1 to
+P12), and the runs in runs/lp-tree.rst, lp-first.rst, lp-second.rst, lp-second-fix.rst and lp-third.rst.
+Its sign-off configuration is signoff/mrc_lp.toml, with the locked limits of signoff/mrc_lp.limits.toml
+and the targets below as goals where the sign-off measures them.
 
-Release 1.2 is not signed off. Its first routed layout (run lp-first, commit fbbe1e9, the whole sign-off)
-met both power targets and failed hold, clock slew and the slew of one tie net. The tree stage of commit
-d1ff6b2 fixed those, and its layout (run lp-second, the sign-off's layout groups only) met both power
-targets again with 941 hold buffers, and failed setup by 7.6 ps on the `det_cfg` input paths, the hold
-goal (+0.3 ps against +5 ps), clock slew on 45 register pins (68.2 ps) and data slew on 81 pins at SS,
-each to be mended by sizing on the routed database. The figures below are those runs'.
+Release 1.2 is not signed off. Both power targets have held in every routed run. The fixing stage mended
+the clock slew and the data slews of lp-second and its setup misses (run lp-second-fix), but not the hold
+goal, and in run lp-third, the level rebuilt at the release run's thread count with a hold margin of
+15 ps, its hold buffers on a 107 um input wire broke setup by 46.1 ps on `det_valid` while hold stayed
+4.8 ps short of +5. lp-third also found that check-scan failed on every layout since the clock-order stitch
+(the stitching record was the global placement's). Commit a921e21 moves the leaf buffers to their
+clusters in the tree stage and writes the stitching record there; it has been run through the tree stage
+only. The figures below are those runs'; lp-third's are from the whole sign-off.
 
-| Target (release 1.2) | Goal | Release 1.1 | lp-first (fbbe1e9) | lp-second (d1ff6b2) | Check |
-| --- | --- | --- | --- | --- | --- |
-| power at TT, locked workload | at most 182.5 mW | 185.3 mW | 181.75 mW | 181.76 mW | signoff goals |
-| clock network power at TT | at most 5.5 mW | 8.04 mW | 4.43 mW | 4.65 mW | signoff goals |
-| register skew, routed (own) | 35 ps SS, 30 ps FF | 63.9, 53.4 ps | 60.7, 30.3 ps | 43.0, 33.2 ps | make report-clock-tree |
-| hold buffers (own) | at most 900 | 1,698 | 1,614 | 941 | make report-hold-buffers |
-| setup WNS at SS | at least +10 ps | +16.0 ps | +18.7 ps | -7.6 ps (det_cfg to u_ingress.beat_llr_reg) | signoff goals |
-| hold, every mode and corner | at least +5 ps | +8.1 ps | -8.4 ps (det_cfg, shift, SS) | +0.3 ps | signoff goals |
-| chan_clk against the mean insertion | within 25 ps | -16.4, -1.2 ps | -8.0, +6.2 ps | +12.4, +6.4 ps | check-clock-pin |
-| clock slew at TT | at most 60 ps | 26.8 ps | 80.8 ps | 68.2 ps | signoff clocks |
+| Target (release 1.2) | Goal | Release 1.1 | lp-second (d1ff6b2) | lp-second-fix (11365d0, margin 10 ps) | lp-third (8fecfa3) | Check |
+| --- | --- | --- | --- | --- | --- | --- |
+| power at TT, locked workload | at most 182.5 mW | 185.3 mW | 181.76 mW | 181.80 mW | 181.82 mW | signoff goals |
+| clock network power at TT | at most 5.5 mW | 8.04 mW | 4.65 mW | 4.66 mW | 4.66 mW | signoff goals |
+| register skew, routed (own) | 35 ps SS, 30 ps FF | 63.9, 53.4 ps | 43.0, 33.2 ps | 43.6, 33.3 ps | 42.5, 33.1 ps | make lp-reports |
+| hold buffers (own) | at most 900 | 1,698 | 941 | 984 | 1,127 | make lp-reports |
+| setup WNS at SS | at least +10 ps | +16.0 ps | -7.6 ps | +14.7 ps | -46.1 ps (det_valid to u_ingress.beat_llr_reg) | signoff goals |
+| hold, every mode and corner | at least +5 ps | +8.1 ps | +0.3 ps | +4.0 ps | +4.8 ps | signoff goals |
+| chan_clk against the mean insertion | within 25 ps | -16.4, -1.2 ps | +12.4, +6.4 ps | +11.9, +6.1 ps | +12.2, +6.3 ps | check-clock-pin |
+| clock slew at TT | at most 60 ps | 26.8 ps | 68.2 ps | 53.0 ps | 52.9 ps | signoff clocks |
 
 Open for release 1.2:
+- Setup and the hold goal after the fixing stage (run lp-third): hold repair on the routed database put
+  buffers on a long input wire whose extracted delay came out about 60 ps above the step's estimate, and
+  the last hold misses sit on scan links out of the moved leaves. The tree stage of commit a921e21 moves
+  those leaves before routing, so that the route stage's repair sees them; its route and fixing stage have
+  not run.
+- check-scan failed on lp-third for the stale stitching record; the shift simulation itself passed on a
+  copy of the database without the record. The record is written by the tree stage from commit a921e21.
 - The release itself: one `make signoff` with `--release` from a clean clone, SIGNOFF PASS on all three
-  levels, and the level's rows in runs/signoff.csv (`--record`), which no run has written yet.
-- The register skew misses its targets: 43.0 ps at SS and 33.2 ps at FF routed in lp-second, because one
-  BUFx2 is the only trim step (review rows P4, P8).
-- Setup, the hold goal, clock slew and data slew of lp-second (above); the level has no scripted sizing
-  step on the routed database yet.
-- The hold buffers are 941 against the target of 900 (722 at the tree stage; the route stage adds repair).
+  levels, and the level's rows in runs/signoff.csv (`--record`), which no passing run has written yet.
+- The register skew misses its targets (42.5 ps at SS and 33.1 ps at FF in lp-third), because one
+  BUFx2 is the only trim step (review rows P4, P8). `make lp-reports` fails on it.
+- The hold buffers are over the target of 900 (984 in lp-second-fix, 1,127 at the 15 ps margin of lp-third).
 - The chan_clk branch is all BUFx12, so only one length fits both corners (review row P5).
 - lp/cts.tcl repeats the session set-up, root rewiring, SRAM hanging and chan_clk branch of flow/cts.tcl,
-  which release 1.0's stage keys freeze.
-- The skew and hold buffer figures have no failing threshold of their own (review row P10).
-- `make signoff` runs the three levels' detailed routes one at a time under a lock; a release from an
-  empty build folder is estimated at about five hours.
+  which release 1.0's stage keys freeze, and lp/fix.tcl reuses the ECO's session procedures.
+- `make signoff` runs the levels' detailed routes one at a time under a lock; a release from an empty build
+  folder is estimated at about five and a half hours with the fixing stage's route.
 - doc/integration.rst does not yet give release 1.2's clocking figures (insertion, `chan_clk`, port timing
-  against a flat analysis), which wait for the signed-off layout.
+  against a flat analysis), which wait for a layout that passes; the run records give the tree of each run.
 
 ### Release 1.1
 
@@ -241,8 +249,8 @@ synthesis through global placement with its own checks (`make lp-ci-flow`). Then
 signoff/mrc_eco1.toml --only lock,design,bench` on the release 1.1 patched copy, `signoff run
 signoff/mrc_eco1.toml --early` on the ECO's synthesized netlist, and `signoff run signoff/mrc_lp.toml
 --early` on release 1.2's placed database. Rehearsals in a clean clone with an empty HOME passed for
-commit fbbe1e9 in 43 minutes and for commit d1ff6b2 in 34 minutes, both on a machine that was routing at
-the same time; their logs are not kept. Routing
+commit fbbe1e9 in 43 minutes, for commit d1ff6b2 in 34 minutes and for commit 8fecfa3 in 32 minutes, each on
+a machine that was routing at the same time; their logs are not kept. Routing
 and the whole sign-off take hours and are not part of CI.
 
 ## Build
