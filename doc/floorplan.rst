@@ -403,6 +403,12 @@ The step works in this order:
 3. Setup is repaired to a 15 ps margin, against the goal of 10 ps.
 4. Hold is repaired to a 15 ps margin, against the goal of 5 ps. The moved leaves' nets are estimated until
    they are routed again, and with a 10 ps margin the step left 4.0 ps on scan links out of a moved leaf.
+   At 15 ps (run lp-third) it left 4.8 ps, and two of its buffers on a 107 um input wire came out about
+   60 ps slower than estimated and broke setup by 46.1 ps.
+
+Since run lp-third the tree stage moves every leaf buffer that stands more than 5 um from the centre of its
+sinks there before legalization, so that the route stage's repair sees the leaves where they end up and the
+fixing step should find no clock pin to mend. That tree stage has not yet been routed.
 
 The changed and new cells are legalized with every other cell locked, and only their nets are routed again.
 The step's summary (reports/fix.summary) gives its figures before and after, each on fresh extraction.
