@@ -249,7 +249,7 @@ synthesis through global placement with its own checks (`make lp-ci-flow`). Then
 signoff/mrc_eco1.toml --only lock,design,bench` on the release 1.1 patched copy, `signoff run
 signoff/mrc_eco1.toml --early` on the ECO's synthesized netlist, and `signoff run signoff/mrc_lp.toml
 --early` on release 1.2's placed database. Rehearsals in a clean clone with an empty HOME passed for
-commit fbbe1e9 in 43 minutes, for commit d1ff6b2 in 34 minutes and for commit 8fecfa3 in 32 minutes, each on
+commit fbbe1e9 in 43 minutes, d1ff6b2 in 34, 8fecfa3 in 32 and 7883844 in 25, each on
 a machine that was routing at the same time; their logs are not kept. Routing
 and the whole sign-off take hours and are not part of CI.
 
