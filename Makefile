@@ -177,25 +177,45 @@ clean-stamps:
 openroad-script:
 	$(call openroad_command,$(SCRIPT))
 
-# continuous integration, as the README gives it: the bench with coverage and mutants, the flow through
-# global placement with its checks, the early sign-off of the constraints and taps on the placed database,
-# the bench of the release 1.1 patch on its patched copy with the early sign-off of its netlist, and release
-# 1.2's flow through global placement with its checks and early sign-off
+# continuous integration, as the README gives it: the bench with coverage and mutants on the delivered RTL
+# (the release 1.1 patched copy), its track run at both ends of the LAGS range and the proof of the
+# correlator's wait, the bench of release 1.0, the flow through global placement with its
+# checks, the early sign-off of the constraints and taps on the placed database, the early sign-off of the
+# patched netlist, and release 1.2's flow through global placement with its checks and early sign-off
 SIGNOFF_CORES ?= 8
-# Release 1.2's flow, with the patched copy and its synthesis, runs beside release 1.0's checks, its output in
-# a log of its own that is printed when it ends.
+# Release 1.2's flow, which synthesizes the patched copy, runs beside the function checks, its output in a log
+# of its own that is printed when it ends. The patched copy is made first, so that the two never write it
+# at once.
 ci:
 	@mkdir -p build
+	$(MAKE) --no-print-directory eco-sources
 	( $(MAKE) --no-print-directory lp-ci-flow > build/ci-lp-flow.log 2>&1 ) & lp_flow=$$!; \
-	signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES) \
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-$(ECO_NAME) \
+	  -j $(SIGNOFF_CORES) \
+	&& $(MAKE) --no-print-directory bench-track-lags \
+	&& $(MAKE) --no-print-directory proof-track \
+	&& signoff run signoff/mrc.toml --only lock,design,bench --out build/signoff/ci-function -j $(SIGNOFF_CORES) \
 	&& $(MAKE) --no-print-directory check-views \
 	&& $(MAKE) --no-print-directory ci-flow \
 	&& signoff run signoff/mrc.toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES); \
 	status=$$?; wait $$lp_flow; lp_status=$$?; cat build/ci-lp-flow.log; \
 	[ $$status -eq 0 ] && [ $$lp_status -eq 0 ] || exit 1
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out build/signoff/ci-$(ECO_NAME) -j $(SIGNOFF_CORES)
 	signoff run signoff/$(ECO_NAME).toml --early $(ECO_DIR)/synth.v --out build/signoff/ci-$(ECO_NAME)-early -j $(SIGNOFF_CORES)
 	signoff run signoff/$(LP_NAME).toml --early $(LP_DIR)/global_place.odb --out build/signoff/ci-$(LP_NAME)-early -j $(SIGNOFF_CORES)
+
+# The correlator's wait against the alignment units' steps on the patched copy: a proof that the wait ends in
+# exactly the cycle in which a step reaches a delay, and that no step is held outside the wait.
+PROOF_TRACK_RTL ?= $(ECO_SRC)/rtl
+PROOF_TRACK_DIR ?= build/proof-track
+.PHONY: proof-track
+proof-track: eco-sources
+	@rm -rf $(PROOF_TRACK_DIR) && mkdir -p $(PROOF_TRACK_DIR)
+	@{ sed '/^\[files\]/,$$d' tests/track_handshake/track_handshake.sby; echo '[files]'; \
+	  echo "harness.sv $(CURDIR)/tests/track_handshake/harness.sv"; \
+	  for file in mrc_corr.sv mrc_align.sv mrc_ram_1r1w_128x64.sv; do echo "$$file $(abspath $(PROOF_TRACK_RTL))/$$file"; done; } \
+	  > $(PROOF_TRACK_DIR)/track_handshake.sby
+	cd $(PROOF_TRACK_DIR) && timeout 1200 sby -f track_handshake.sby > prove.log 2>&1; status=$$?; \
+	  grep -E 'asserted in frame|returned|DONE' prove.log; grep -q 'DONE (PASS' prove.log && [ $$status -eq 0 ]
 
 # The whole sign-off of the three releases: release 1.0 from the checkpoints, the release 1.1 ECO on its routed
 # database and the release 1.2 layout from its own checkpoints, each with its GDS and views, the command and the
@@ -220,22 +240,27 @@ for check in $(OWN_CHECKS); do \
 done
 endef
 
-# The three levels are judged side by side, each with SIGNOFF_CORES jobs. The views do not feed the command,
-# so with make -j they are written while it runs.
-.PHONY: signoff-levels
-signoff: signoff-levels views
+# The levels are judged side by side, each with SIGNOFF_CORES jobs. The views do not feed the command, so with
+# make -j they are written while it runs. SIGNOFF_LEVELS picks the releases: 1.0 and 1.1 alone are the
+# production build, and release 1.2 adds its own layout.
+SIGNOFF_LEVELS ?= 1.0 1.1 1.2
+signoff_finish_1.0 = finish
+signoff_finish_1.1 = eco-finish
+signoff_finish_1.2 = lp-finish
+signoff_views_1.0 = views-1.0
+signoff_views_1.1 = views-eco1
+signoff_views_1.2 = views-lp
+signoff_command_1.0 = $(call signoff_level,signoff/mrc.toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),rtl)
+signoff_command_1.1 = $(call signoff_level,signoff/$(ECO_NAME).toml,$(ECO_DIR),$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_FLAGS),$(ECO_SRC)/rtl)
+signoff_command_1.2 = $(call signoff_level,signoff/$(LP_NAME).toml,$(LP_DIR),$(SIGNOFF_LP_OUT),$(SIGNOFF_LP_FLAGS),$(ECO_SRC)/rtl)
 
-signoff-levels: finish eco-finish lp-finish
-	@status=0; \
-	( status=0; $(call signoff_level,signoff/mrc.toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),rtl); \
-	  exit $$status ) & release_1_0=$$!; \
-	( status=0; $(call signoff_level,signoff/$(ECO_NAME).toml,$(ECO_DIR),$(SIGNOFF_ECO_OUT),$(SIGNOFF_ECO_FLAGS),$(ECO_SRC)/rtl); \
-	  exit $$status ) & release_1_1=$$!; \
-	( status=0; $(call signoff_level,signoff/$(LP_NAME).toml,$(LP_DIR),$(SIGNOFF_LP_OUT),$(SIGNOFF_LP_FLAGS),$(ECO_SRC)/rtl); \
-	  exit $$status ) & release_1_2=$$!; \
-	wait $$release_1_0 || status=1; \
-	wait $$release_1_1 || status=1; \
-	wait $$release_1_2 || status=1; \
+.PHONY: signoff-levels
+signoff: signoff-levels $(foreach level,$(SIGNOFF_LEVELS),$(signoff_views_$(level)))
+
+signoff-levels: $(foreach level,$(SIGNOFF_LEVELS),$(signoff_finish_$(level)))
+	@status=0; jobs=""; \
+	$(foreach level,$(SIGNOFF_LEVELS),( status=0; $(signoff_command_$(level)); exit $$status ) & jobs="$$jobs $$!";) \
+	for job in $$jobs; do wait $$job || status=1; done; \
 	exit $$status
 
 check-views:

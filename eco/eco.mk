@@ -1,5 +1,6 @@
-# Release 1.1: the lock-loss counter as an ECO on the routed release 1.0 database. The checkout's rtl/ and
-# tb/ stay as frozen at release 1.0; the patches in eco/ are applied to a copy under the ECO's build folder.
+# Release 1.1: the lock-loss counter and the correlator's wait as an ECO on the routed release 1.0 database.
+# The checkout's rtl/ and tb/ stay as frozen at release 1.0; the patches in eco/ are applied to a copy under
+# the ECO's build folder.
 ECO_NAME = mrc_eco1
 ECO_DIR ?= build/$(ECO_NAME)
 ECO_SRC = $(ECO_DIR)/src
@@ -9,7 +10,7 @@ ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_DESIGN = eco/design.json
 ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 # instances of the modules that the patch changes, whose registers take their new cones
-ECO_UNITS = u_cfg u_synth_ctrl
+ECO_UNITS = u_cfg u_synth_ctrl u_align_0 u_align_1 u_align_2 u_corr
 export ECO_UNITS
 ECO_SETUP_MARGIN_PS ?= 12
 ECO_HOLD_MARGIN_PS ?= 10
