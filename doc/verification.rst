@@ -70,7 +70,9 @@ Plusargs                                                Checks                  
                                                         and the upper clamp (1008, residual +8), ``CLAMPS``, and a
                                                         correction applied in a single non-LLR beat between LLR words,
                                                         with steps of up to 2 beats and, at two gap positions one
-                                                        beat apart, of 3 to 8 beats
+                                                        beat apart, of 3 to 8 beats; in release 1.1 a correction in
+                                                        a continuous track whose first idle beat comes 3 to 6 words
+                                                        after the search, both outer readers and reader 2 alone
 ``+test=history``                                       arm refused with words in flight at q = 0 and q = 8, accepted    R4, R5, C2
                                                         once they have left, counts and history cleared on arming,
                                                         decoder latency at all eight phases, 20,000 words with no
@@ -130,11 +132,14 @@ engine update                            LLR word data from the swap until a ``S
                                          engine idle; ``WEIGHT_r`` with automatic weights; ``STATUS``
                                          bits 2 to 4 outside 16 to 250 cycles after the swap
 correction                               ``DELAY_r`` and ``CLAMPS`` until the correction is applied;
-                                         ``PEAK_r`` during the peak search (at most 2 LAGS + 32 cycles)
-correlator window phase                  ``PEAK_r`` once a window may have ended, after LLR words
-                                         arrived during a peak search or a zone offset was written in
-                                         the middle of a window; if tracking is on, the data of LLR
-                                         words and ``CLAMPS`` as well
+                                         ``PEAK_r`` during the peak search (at most 2 LAGS + 32 cycles);
+                                         an LLR word after a non-LLR word that may carry the correction
+                                         is accepted with either delay until one such word shows which
+correlator window phase                  each possible window start is counted, and ``PEAK_r`` is
+                                         accepted from any of them (up to eight different peaks);
+                                         once the phase is lost, ``PEAK_r`` after a window may have
+                                         ended and, if tracking is on, the data of LLR words,
+                                         ``DELAY_r`` and ``CLAMPS`` as well
 counters                                 a read within 24 cycles of an event that changes the counter
 ``WORD_COUNT``, ``RETURN_COUNT``         above 65,535 (wrap or saturation is not stated)
 ``ZONE_OFFSET_1`` write that changes q   the write's own response may be at either delay, at both or
@@ -298,6 +303,62 @@ expected 4d524302, seen 4d524301) and, with the old ``ID`` expected, on the new 
 read of 0x0041 sampled at edge 7770: expected 1, seen 0). On the release 1.1 RTL, ``signoff run
 signoff/mrc_eco1.toml --only lock,design,bench,coverage`` passes: all twelve runs, 99.7% of lines and 99.3%
 of branches, and nothing in ``mrc_synth_ctrl`` is left uncovered.
+
+Tracking in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A correction must be applied exactly once, and the next window must start after it (Specification,
+Tracking). The release 1.1 testbench checks this in test=track with a continuous track from one clean
+source. Let w be the last word of the first window and LEAD = LAGS/8, rounded up. One idle beat is placed at
+word w + LAGS + LEAD + 3, + 4, + 5 or + 6, followed by 150 LLR beats, a second idle beat, 2 LAGS + 336 LLR
+beats and 300 idle cycles. The case runs with two sets of zone offsets, and the registers are then
+compared with literal values as well as with the model:
+
+================================ ======================= ===================== ===========================
+Zone offsets 0, 1, 2 (bits)      Track of readers 0, 2   ``DELAY_0, DELAY_2``  ``PEAK_0``, ``PEAK_2``
+================================ ======================= ===================== ===========================
+414, 400, 219                    406, 231                406, 231              lag 0, count 1,020 or more
+374, 400, 395                    374, 403                374, 403              lag 0, count 1,020 or more
+================================ ======================= ===================== ===========================
+
+The specification leaves the cycle of the correction strobe to the design, so the model takes every
+non-LLR word after the search as a possible gap for the change, up to the first one from 2 LAGS + 33 words
+after the window. The LLR words that follow a possible gap are accepted with the old or the new delay, and
+the first one that tells them apart decides where the change was made. After the change the model counts a
+window from every start between LAGS - LAGS/8 - 3 and LAGS + LAGS/8 + 3 words after the gap, and after a
+window without a correction from every start between LAGS + 1 and 2 LAGS + 33 words after it. A zone offset
+write restarts the window in the same way as a correction. A peak at lag 0 changes no delay and is not
+taken as a correction. The window phase is given up when more than 64 starts are possible or when the
+candidate windows end LAGS - LAGS/8 - 4 or more words apart. So that the older cases stay exact at any
+``LAGS``, the bursts of test=track are followed by 3 LAGS + 60 idle cycles, and the single idle beat of the
+single-beat corrections comes 2 LAGS + 42 words after the window.
+
+The testbench has a parameter ``LAGS``, 96 by default as in the design, which sizes the model and places the
+idle beats. The sign-off bench overrides no parameter and runs at 96. ``make bench-track-lags`` covers both
+ends of the range: it builds the patched testbench with Verilator (4 threads) at ``LAGS`` = 32 and 96 in
+build/bench-lags, each with a copy of ``mrc.sv`` whose default is changed, and runs test=track. ``BENCH_RTL``
+names another RTL folder and ``BENCH_LAGS`` the values.
+
+On the release 1.1 RTL before the correlator was mended, the case with the idle beat at + 4 fails at both
+ends of the range, and the other positions pass:
+
+====== ===================================================================================================
+LAGS   test=track, idle beat at + 4
+====== ===================================================================================================
+32     ``PEAK_0`` and ``PEAK_2`` at lag 0 with 781 and 778 (first set); ``DELAY_2`` 411 and ``PEAK_2`` at
+       lag -8 with 768 (second set), the second correction coming from a window that mixes signs
+96     ``PEAK_0`` and ``PEAK_2`` at lag 0 with 882 and 885 (first set), ``PEAK_2`` 886 (second set)
+====== ===================================================================================================
+
+With the correlator mended, test=track passes at 32 and 96 and the twelve runs pass at 96. Run one after
+another outside the sign-off, in turns with the testbench before these cases on a machine carrying other
+work, the twelve runs took 17.0 and 17.9 s against 16.7 and 21.0 s, so the difference is within that
+machine's noise. The track run alone takes 1.4 to 2.4 s against 1.2 s.
+
+A zone offset write while a correction waits is not driven, because the stimulus rules exclude it. A
+waiting correction is applied at the first non-LLR word after its strobe, which comes within 2 LAGS + 33
+words of the window's last word as the model takes it, so the 300 idle cycles required before the write
+apply it first.
 
 Not covered
 -----------

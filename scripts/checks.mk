@@ -68,3 +68,34 @@ clock-tree-picture:
 	$(call run_report,clock_tree_shapes,scripts/clock_tree_shapes.tcl,CLOCK_TREE_SHAPES) && \
 	CLOCK_TREE_PNG=$(CLOCK_TREE_PNG) CLOCK_TREE_TITLE="clk tree of $(ROUTED_CHECK_DB)" \
 	  klayout -zz -r scripts/clock_tree_picture.py
+
+# The track run of the patched testbench at both ends of the LAGS range. The sign-off bench overrides no
+# parameter of the design, so each build takes a copy of the top with its default LAGS changed.
+BENCH_LAGS_DIR ?= build/bench-lags
+BENCH_LAGS ?= 32 96
+BENCH_RTL ?= $(ECO_SRC)/rtl
+BENCH_TB ?= $(ECO_SRC)/tb
+BENCH_THREADS ?= 4
+BENCH_MODELS = models/freq_synth_pkg.sv models/freq_synth.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv \
+  models/fakeram_256x64.sv models/fakeram7_2048x39.sv
+BENCH_CELLS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
+BENCH_DESIGN = $(filter-out %/freq_synth.sv %/mrc.sv,$(addprefix $(BENCH_RTL)/,$(notdir $(ECO_DESIGN_FILES))))
+
+.PHONY: bench-track-lags
+bench-track-lags: eco-sources
+	@status=0; for lags in $(BENCH_LAGS); do \
+	  out=$(BENCH_LAGS_DIR)/lags_$$lags; rm -rf $$out; mkdir -p $$out; \
+	  sed "s/parameter int LAGS = [0-9]*/parameter int LAGS = $$lags/" $(BENCH_RTL)/mrc.sv > $$out/mrc.sv; \
+	  grep -q "parameter int LAGS = $$lags\$$" $$out/mrc.sv || { echo "bench-track-lags: no LAGS default in $(BENCH_RTL)/mrc.sv"; exit 1; }; \
+	  verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_mrc -GLAGS=$$lags --Mdir $$out/obj -o sim $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_DESIGN) \
+	    $$out/mrc.sv $(BENCH_TB)/mrc_model.sv $(BENCH_TB)/tb_mrc.sv > $$out/build.log 2>&1 \
+	    || { tail -20 $$out/build.log; echo "bench-track-lags: LAGS $$lags build FAILED"; exit 1; }; \
+	  start=$$(date +%s); timeout 120 $$out/obj/sim +test=track +period_ns=40.0 > $$out/track.log 2>&1; code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); grep '^gap at' $$out/track.log; \
+	  if [ $$code -eq 0 ] && ! grep -q 'BENCH FAIL' $$out/track.log && [ "$$(grep -v '^- ' $$out/track.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "bench-track-lags: LAGS $$lags PASS in $$seconds s"; \
+	  else \
+	    grep -m 10 'BENCH FAIL' $$out/track.log; echo "bench-track-lags: LAGS $$lags FAIL (exit $$code), see $$out/track.log"; status=1; \
+	  fi; \
+	done; exit $$status
