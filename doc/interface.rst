@@ -107,7 +107,10 @@ Address     Name                 Access Reset        Fields
 0x0001      ``CONTROL``          RW     0            [0] armed, [1] tracking enable, [2] engine enable,
                                                      [3] automatic weights
 0x0002      ``STATUS``           RO     \-           [0] lock (synchronized), [1] armed, [2] engine busy,
-                                                     [3] active bank, [4] swap pending
+                                                     [3] active bank, [4] swap pending (set from edge 2 of
+                                                     the ``SWAP`` write's beat until the swap takes
+                                                     effect, so a swap requested with the engine idle
+                                                     shows for at least one cycle)
 0x0003      ``SWAP``             WO     \-           any write requests a bank swap
 0x0010+r    ``ZONE_OFFSET_r``    RW     0            [9:0] zone offset of reader r in bits; reader 1
                                                      ignores bits [1:0], which read 0
@@ -155,24 +158,27 @@ the last LLR beat.
 Meeting requests
 ----------------
 
-============================================ ================================================================
-Requests                                     Outcome
-============================================ ================================================================
-read and write of one register               the read returns the value at its response slot (see above)
-two writes to one register                   the later packet wins
-firmware and engine on a table entry         a firmware write takes the table write port first and the
-                                             engine retries next cycle; the engine may later overwrite the
-                                             entry in the same update, so the last write wins
-firmware weight write and engine weights     with automatic weights on, the engine loads all three weights
-                                             at the end of each update and overwrites firmware values
-bank swap and a histogram update             the swap takes effect between two read-modify-writes
-bank swap and a running engine update        the swap waits until the update ends; a second request while
-                                             one waits is merged with it
-history push and pop in one cycle            the pop takes the port, the push waits one cycle in its
-                                             register; a push that finds the register full is dropped
-                                             and counted
-synthesizer write and any traffic            the block resets; beats in flight and their responses are lost
-============================================ ================================================================
+================================================== ==========================================================
+Requests                                           Outcome
+================================================== ==========================================================
+read and write of one register                     the read returns the value at its response slot (see
+                                                   above)
+two writes to one register                         the later packet wins
+firmware and engine on a reader's table write port a firmware write takes the port first and the engine
+                                                   retries next cycle; the engine may later overwrite the
+                                                   entry in the same update, so the last write wins
+firmware weight write and engine weights           with automatic weights on, the engine loads all three
+                                                   weights at the end of each update and overwrites
+                                                   firmware values
+bank swap and a histogram update                   the swap takes effect between two read-modify-writes
+bank swap and a running engine update              the swap waits until the update ends; a second request
+                                                   while one waits is merged with it
+history push and pop in one cycle                  the pop takes the port, the push waits one cycle in its
+                                                   register; a push that finds the register full is
+                                                   dropped and counted
+synthesizer write and any traffic                  the block resets; beats in flight and their responses
+                                                   are lost
+================================================== ==========================================================
 
 Resets
 ------
@@ -187,12 +193,12 @@ control change (two reference periods, 80 ns, which is 88 cycles at the highest 
 then released after 32 consecutive cycles of synchronized ``lock``. The same release rule holds at power-up
 and after loss of lock.
 
-While the internal reset is asserted, ``llr_valid`` and ``llr_resp`` are low, no beat or decision is
-accepted, and every register except ``SYNTH_CONTROL`` and ``LOCK_LOSSES`` returns to its reset value. After the release the
-block initializes for exactly 256 cycles: every histogram bank word is written to zero and every table word
-to the identity map. The first beat is accepted in the cycle after initialization ends. ``SYNTH_CONTROL``
-accepts writes only once initialization has ended after the last ``rst_n``, and never while ``scan_mode``
-is high.
+While the internal reset is asserted, ``llr_valid`` and ``llr_resp`` are low, ``llr_data`` and ``llr_tag``
+are not defined, no beat or decision is accepted, and every register except ``SYNTH_CONTROL`` and
+``LOCK_LOSSES`` returns to its reset value. After the release the block initializes for exactly 256 cycles:
+every histogram bank word is written to zero and every table word to the identity map. The first beat is
+accepted in the cycle after initialization ends. ``SYNTH_CONTROL`` accepts writes only once initialization
+has ended after the last ``rst_n``, and never while ``scan_mode`` is high.
 
 The identity map gives every context of bin b the value {b, 2'b10}, the midpoint of the bin.
 

@@ -44,9 +44,9 @@ Word w uses the delay held in cycle w - 2. A zone write first governs the word f
 and a correction is applied no earlier than two cycles after its strobe. The buffer has one read port, and
 the funnel keeps the word it read last, so in the first word after a change of D_r a lane whose beat is in
 neither buffered word reads 0 (an erasure). Reader 1's delay is a multiple of 4, so its lanes are never
-affected, and at most one of its context signs reads 0. Because a correction is applied when a non-LLR word
-leaves the funnel, that first word is three cycles later and can be an LLR word, so an outer reader can
-lose up to three lanes of one word to erasures at a correction.
+affected, and at most one of its context signs reads 0. A correction is applied at a non-LLR word g as it
+leaves the funnel, and the first word with the corrected delay is word g + 5. That word can be an LLR word,
+so an outer reader can lose up to three lanes of one word to erasures at a correction.
 
 An LLR word's validity follows reader 1. The word formed in cycle w carries reader 1's beat w - q with
 q = D1/4, and it is an LLR word exactly when that beat was an LLR beat. A flag store of 256 entries, written
@@ -94,16 +94,26 @@ Tracking
 
 ``mrc_corr`` correlates the signs of readers 0 and 2 against reader 1 over ``LAGS`` lags, l = -LAGS/2 to
 LAGS/2 - 1. Over a window of 256 LLR words (1024 bits) it counts, for each lag, the bits i for which the
-outer reader's sign at bit i + l equals reader 1's sign at bit i. Only LLR words are counted. At the end of
-a window it finds the lag with the largest count (the one of least absolute l on a tie, then the lower l), reports
-it in ``PEAK_0`` and ``PEAK_2``, and restarts. The search scans the counters in LAGS cycles and reports in
-one more, and words that arrive meanwhile are not counted. If tracking is enabled and the peak count
-reaches ``TRACK_THRESHOLD``, the outer reader's delay changes by -l. The change waits for a cycle in which
-the word leaving the funnel is not an LLR word, and is applied there.
+outer reader's sign at bit i + l equals reader 1's sign at bit i. Only LLR words are counted. Reader 1's
+signs are compared LEAD words late, where LEAD (``LEAD`` in ``mrc_corr``) is LAGS/8 rounded to the nearest
+whole number, a half rounded up. At the end of a window it finds the lag with the largest count (the one of
+least absolute l on a tie, then the lower l), reports it in ``PEAK_0`` and ``PEAK_2``, and restarts. The
+search scans the counters in LAGS cycles and reports in one more, and words that arrive meanwhile are not
+counted. With w the window's 256th LLR word, ``PEAK_0`` and ``PEAK_2`` change at edge LAGS + LEAD + 5 of
+cycle w. Without a correction the next window starts with the first LLR word from w + LAGS + 2.
 
-After a correction the correlator counts nothing until a non-LLR word has passed, then refills its sign
-history for LAGS cycles and starts a new window, so that no window mixes signs from before and after the
-change. A zone offset write restarts the window in the same way. While no gap comes, tracking pauses.
+If tracking is enabled and the peak count reaches ``TRACK_THRESHOLD`` at a lag other than 0, the outer
+reader's delay changes by -l. The change waits for a non-LLR word leaving the funnel and is applied there,
+at word w + LAGS + LEAD + 5 at the earliest. The conditions are judged at the report, so a change that
+waits is applied at the next non-LLR word even if tracking has been turned off or the threshold raised
+since then, including at the word of the packet that does so.
+
+After a correction the correlator counts nothing until the non-LLR word g at which the change is applied,
+then refills its sign history for LAGS cycles. The next window starts with the first LLR word from
+g + LAGS - LEAD, so that no window mixes signs from before and after the change. While no gap comes,
+tracking pauses. Both outer readers share the window, so a correction of either and a zone offset write of
+any reader restart it for both. A zone offset write restarts the window at once with the refill, and it
+drops a correction of either outer reader that has not yet been applied.
 
 History and histograms
 ----------------------
@@ -138,10 +148,13 @@ and a sample that arrives while the register is still full is dropped and counte
 
 A search reads one head a cycle, starting in the cycle after the eighth beat is registered, so it can
 discard up to five behind heads before the next eighth beat can arrive. Arming clears the pointers, the
-push register, a running search and both counts. A decision beat in the arming cycle is not counted.
-Disarming stops counting and lets a running push or search finish. A lost decision beat is not detected:
-every later return is then paired with the sample of the word after its own, until firmware re-arms.
-Extra decision beats show as misses and then discards once they outrun the decoder's latency.
+push register, a running search and both counts. Counting starts with the decision beat sampled at edge 3
+of the arming write's beat, and the beats sampled at edges 1 and 2 are not counted. For a disarming write
+in beat p, the LLR beats up to p - q - 2 are counted and sampled and later ones are not. Decision beats are
+counted up to the one sampled at edge 2 of beat p. A running push or search still finishes after a disarm.
+A lost decision beat is not detected: every later return is then paired with the sample of the word before
+its own, until firmware re-arms. Extra decision beats show as misses and then discards once they outrun the
+decoder's latency.
 
 Calibration
 -----------
@@ -149,17 +162,22 @@ Calibration
 A swap request (``SWAP``) exchanges the active and idle banks of all three readers between two
 read-modify-writes. With the engine enabled, the engine then reads every word of the three idle banks
 (256 words each, in address order, the three readers in parallel), writes each word back with both counts
-of both bins halved, and for each bin whose agree + disagree reaches ``CALIB_MIN_COUNT`` writes
+of both bins halved, and for each bin whose agree + disagree, as read before the halving, reaches
+``CALIB_MIN_COUNT`` writes
 
     v = sat127((CALIB_SCALE x (L(agree + 1) - L(disagree + 1))) >>> 4), negated when bin bit 5 is set
 
 into the entry (context, bin) of all four lane tables of the reader, one byte by mask. Other entries keep
-their value. sat127 clamps to -127 to 127, so the negation cannot overflow. The engine takes 7 cycles a word,
-about 1,815 cycles for an update. ``engine_enable`` is sampled at the swap, automatic weights at the end of
-the update, and the scale and minimum count are read as the update runs. A firmware table write reaches
-the tables one cycle after its request and stalls the engine for that cycle. L(x) is a log2 in sixteenths: 16 e + f, where e is the position of the leading one of x and f
-the next four bits below it (zeros past bit 0). The tables' read ports are busy in every LLR beat, so the
-engine never reads a table.
+their value. L(x) is a log2 in sixteenths: 16 e + f, where e is the position of the leading one of x and f
+the next four bits below it (zeros past bit 0). sat127 clamps to -127 to 127, so the negation cannot
+overflow. The engine takes 7 cycles a word, about 1,815 cycles for an update.
+
+``engine_enable`` is read when the swap takes effect, at edge 3 of the ``SWAP`` write's beat at the
+earliest, so a ``CONTROL`` write in the next beat still decides it. ``CALIB_SCALE`` and
+``CALIB_MIN_COUNT`` are read as the update runs, and automatic weights and ``WEIGHT_SCALE`` at its end. The
+tables' read ports are busy in every LLR beat, so the engine never reads a table. A firmware table write is
+used first by the LLR word formed in the cycle after its beat. Where it meets an engine table write of the
+same reader, it goes first and the engine stalls for that cycle.
 
 The engine sums each reader's agree counts A_r and disagree counts D_r over the whole bank, before the
 halving. With automatic weights on, at the end of the update it loads
