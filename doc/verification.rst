@@ -72,7 +72,9 @@ Plusargs                                                Checks                  
                                                         with steps of up to 2 beats and, at two gap positions one
                                                         beat apart, of 3 to 8 beats; in release 1.1 a correction in
                                                         a continuous track whose first idle beat comes 3 to 6 words
-                                                        after the search, both outer readers and reader 2 alone
+                                                        after the search, both outer readers and reader 2 alone,
+                                                        and a write of ``ZONE_OFFSET_1``, ``_2`` or ``_0`` with its
+                                                        current value while both corrections wait
 ``+test=history``                                       arm refused with words in flight at q = 0 and q = 8, accepted    R4, R5, C2
                                                         once they have left, counts and history cleared on arming,
                                                         decoder latency at all eight phases, 20,000 words with no
@@ -291,6 +293,9 @@ the synchronized reset lasts                 so no test at the pins can show it;
                                              ``rst_n`` is released, as for the other flops on ``rst_n``
 ============================================ ================================================================
 
+The later draw on the delivered release 1.1 RTL left mutant 17 alive in the new tracking logic. The case
+that now catches it is described under Tracking in release 1.1.
+
 Outside the release case, the model stops a run as a testbench fault where the specification allows either
 outcome: a loss of lock inside the window in which the internal reset is released after ``rst_n`` or a
 write, and a ``SYNTH_CONTROL`` write within four edges of a counted loss. Each was seen to stop a run on
@@ -307,12 +312,12 @@ of branches, and nothing in ``mrc_synth_ctrl`` is left uncovered.
 Tracking in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A correction must be applied exactly once, and the next window must start after it (Specification,
-Tracking). The release 1.1 testbench checks this in test=track with a continuous track from one clean
-source. Let w be the last word of the first window and LEAD = LAGS/8, rounded up. One idle beat is placed at
-word w + LAGS + LEAD + 3, + 4, + 5 or + 6, followed by 150 LLR beats, a second idle beat, 2 LAGS + 336 LLR
-beats and 300 idle cycles. The case runs with two sets of zone offsets, and the registers are then
-compared with literal values as well as with the model:
+A correction must be applied exactly once, and the next window must start after it (Specification, Tracking).
+The release 1.1 testbench checks this in test=track with a continuous track from one clean source. Let w be
+the last word of the first window and LEAD as in the Specification, Tracking (4 at LAGS 32 and 12 at 96). One
+idle beat is placed at word w + LAGS + LEAD + 3, + 4, + 5 or + 6, followed by 150 LLR beats, a second idle
+beat, 2 LAGS + 336 LLR beats and 300 idle cycles. The case runs with two sets of zone offsets, and the
+registers are then compared with literal values as well as with the model:
 
 ================================ ======================= ===================== ===========================
 Zone offsets 0, 1, 2 (bits)      Track of readers 0, 2   ``DELAY_0, DELAY_2``  ``PEAK_0``, ``PEAK_2``
@@ -355,10 +360,55 @@ another outside the sign-off, in turns with the testbench before these cases on 
 work, the twelve runs took 17.0 and 17.9 s against 16.7 and 21.0 s, so the difference is within that
 machine's noise. The track run alone takes 1.4 to 2.4 s against 1.2 s.
 
-A zone offset write while a correction waits is not driven, because the stimulus rules exclude it. A
-waiting correction is applied at the first non-LLR word after its strobe, which comes within 2 LAGS + 33
-words of the window's last word as the model takes it, so the 300 idle cycles required before the write
-apply it first.
+A zone offset write must drop a correction that waits (Specification, Tracking). The sign-off's mutant draw
+on the delivered RTL left mutant 17 alive: ``zone_write_0 || zone_write_1`` stuck at 0 in the logic of
+``u_align_0.zone_write_any`` (rtl/mrc.sv:305 of the patched copy). With it, a write of ``ZONE_OFFSET_0`` or
+``ZONE_OFFSET_1`` leaves a waiting correction of either outer reader in place. The bench did not reach this,
+because the firmware rule of 300 idle cycles around a zone write lets every waiting correction be applied
+before the write.
+
+The last case of test=track therefore breaks that rule on purpose. With the first set of zone offsets
+(q = 100) and tracking on, a continuous track runs on past the first window, so both corrections wait for a
+gap. A write of ``ZONE_OFFSET_1``, ``ZONE_OFFSET_2`` or ``ZONE_OFFSET_0`` with its current value, which
+moves no delay, comes 2 LAGS + 40 beats after the window's last beat. The write acts a few cycles after its
+beat, and its own word, the first non-LLR word after the search, leaves the funnel 100 cycles later, so the
+write must drop both corrections. The track then goes on with reads sent as single packets, counted in beats
+after the write:
+
+=================== ============================================ ================================================
+Beats               Read                                         Expected
+=================== ============================================ ================================================
+151, 152            ``DELAY_0``, ``DELAY_2``: the first gap      414, 219 (no correction applied)
+                    after the write
+2 LAGS + 200, + 201 ``PEAK_0``, ``PEAK_2``: the first gap after  lag 8 and -12, count 1,000 or more
+                    the strobe of the window that the write
+                    restarted
+2 LAGS + 222, + 223 ``DELAY_0``, ``DELAY_2``                     406, 231
+3 LAGS + 802 on     ``PEAK_0``, ``PEAK_2``, ``DELAY_0``,         lag 0, count 1,020 or more; 406, 231
+                    ``DELAY_2`` after 300 idle cycles
+=================== ============================================ ================================================
+
+The second window holds the non-LLR words of the write and of the first reads, so its counts are 1,016 to
+1,021. The model accepts a zone write inside traffic only when it moves no delay and does not change q, a
+correction waits, the write comes at least 4 cycles after the latest strobe that the model allows (word
+w + 2 LAGS + 33), q is at least 8, and the words from 5 before to 1 after the write's cycle are LLR words.
+Any other zone write inside traffic still stops the run. The model drops both corrections at the write and
+compares ``DELAY_0`` and ``DELAY_2`` again from 6 cycles after it. At ``LAGS`` = 96, a write LAGS + 20 beats
+earlier, before that strobe, and a write of ``ZONE_OFFSET_1`` with a value 4 higher were each seen to stop
+the run.
+
+The case passes at ``LAGS`` = 32 and 96, and all twelve runs pass at 96. On a copy of the patched RTL with
+the mutant (``assign zone_write_any = 1'b0 || zone_write_2;``), ``make bench-track-lags
+BENCH_RTL=<copy> BENCH_LAGS_DIR=build/bench-lags-mutant`` fails at both ends of the range. The first
+failures are the LLR words from the one that first uses the corrected delay of the write's own word (LAGS =
+96: ``output after edge 117668: expected valid 1 resp 0 tag 00 data 7f7fa69a (mask ffffffff), seen 1 0 00
+7f5a7f80``, and 9 more). With the model's comparison of the pins turned off in a scratch copy, the literal
+checks fail too, for ``ZONE_OFFSET_1`` and ``ZONE_OFFSET_0``: ``DELAY_0 406 and DELAY_2 231 after the write,
+expected 414 and 219``, and the window after the write peaks at lag 0 with 982 and 980. The
+``ZONE_OFFSET_2`` write passes on the mutant, because ``zone_write_2`` stays in the term.
+
+Run one after another outside the sign-off, the twelve runs took 14.9 and 15.0 s in two passes, and
+test=track takes 1.55 to 1.59 s against 1.40 to 1.46 s without this case.
 
 Not covered
 -----------

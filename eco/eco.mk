@@ -48,10 +48,12 @@ $(1): $(2)
 	fi
 endef
 
-# the frozen synthesis script on the patched sources
-$(eval $(call eco_step_rule,eco-synth,libs eco-sources,flow/synth.tcl $(ECO_DESIGN_FILES) \
-  $(filter-out $(LIB_DIR)/%,$(SS_LIBS)) $(SRAM_LIBS) $(call synth_view,ss),$(ECO_DIR)/synth.v,$(synth_SETTINGS),\
-  DESIGN_FILES='$(ECO_DESIGN_FILES)' $(YOSYS) -c flow/synth.tcl))
+# the frozen synthesis script on the patched sources, with the start netlist's names for any register array
+# that synthesis named otherwise
+$(eval $(call eco_step_rule,eco-synth,libs eco-sources synth,flow/synth.tcl eco/rename.py $(ECO_DESIGN_FILES) \
+  $(filter-out $(LIB_DIR)/%,$(SS_LIBS)) $(SRAM_LIBS) $(call synth_view,ss) $(BUILD_DIR)/synth.v,$(ECO_DIR)/synth.v,\
+  $(synth_SETTINGS),$(SHELL) -c "DESIGN_FILES='$(ECO_DESIGN_FILES)' $(YOSYS) -c flow/synth.tcl \
+  && python3 eco/rename.py $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v $(ECO_DIR)/renamed.txt"))
 
 # changed cones into the routed database, dead gates swept
 $(eval $(call eco_step_rule,eco-patch,route eco-synth,eco/patch.tcl eco/netlist.tcl eco/match.py flow/common.tcl \
