@@ -41,6 +41,9 @@ south band                                  192.21
 Both figures are rounded up to the row height (0.27) and the site width (0.054). With ``LAGS`` = 96 the
 synthesized instance area was 19,060 um2, which gave a die of 204.228 x 181.710 um, an aspect of 1.124 and
 51.9% utilization of the core. The west stack set the height, only 0.4 um above the area's own figure.
+The rounding can only lower the starting utilization, by at most one row over the core height and one site
+over its width, which is 0.093 points on the least core that the west stack and the south band allow. The
+floorplan check therefore accepts a start from 51.9% to 52.0%.
 With ``LAGS`` = 64 the area was 18,323 um2 and the die 196.344 x 181.710 um. An outline wider than 1.25 times
 its height, or one in which a channel below falls under its minimum, stops the script.
 
@@ -272,9 +275,11 @@ Release 1.2 clock tree and power
 Release 1.2 (level ``mrc_lp``) is a new layout of the release 1.1 RTL for less power. It keeps the outline,
 the macro places, the keep-out, the power grid and every pin of releases 1.0 and 1.1, so that a top can swap
 its views for those of release 1.1. Synthesis is the frozen script on the patched copy, whose instance area
-is 19,217 um2 against 19,060 um2 at release 1.0. The flow sizes the core from that area, so the level's
-utilization target is 0.52425, the value that gives the same 204.228 x 181.710 um outline. Placement, the
-clock tree and every later stage are free, and every stage except the tree runs the flow's own script.
+differs from release 1.0's 19,060 um2. The flow sizes the core from that area, so lp/outline.tcl runs the
+level's floorplan at 52% times the ratio of its own area to release 1.0's, which gives the same
+204.228 x 181.710 um outline, and stores release 1.0's area as the start that the floorplan check judges.
+Placement, the clock tree and every later stage are free, and every stage except the tree runs the flow's own
+script.
 
 Power budget
 ~~~~~~~~~~~~

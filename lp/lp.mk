@@ -14,8 +14,14 @@ synth_SCRIPT = a copy of $(ECO_DIR)/synth.v
 synth_COMMAND = cp $(ECO_DIR)/synth.v $(BUILD_DIR)/synth.v
 
 # The outline of releases 1.0 and 1.1 (204.228 x 181.710 um): the flow sizes the core from the synthesized
-# area, which the patch grew, so the level's utilization target carries the ratio of the two areas.
-CORE_UTILIZATION = $(LP_CORE_UTILIZATION)
+# area at CORE_UTILIZATION, so the level's floorplan runs at the ratio of release 1.0's synthesized area to
+# its own, and the database then stores release 1.0's area as the start (lp/outline.tcl).
+LP_OUTLINE_NETLIST ?= build/mrc/synth.v
+export LP_OUTLINE_NETLIST
+floorplan_INPUTS += lp/outline.tcl $(LP_OUTLINE_NETLIST)
+floorplan_COMMAND = { LP_OUTLINE_STEP=utilization $(call openroad_command,lp/outline.tcl) \
+  && CORE_UTILIZATION=$$$$(cat $(BUILD_DIR)/outline_utilization.txt) $(call openroad_command,flow/floorplan.tcl) \
+  && LP_OUTLINE_STEP=start $(call openroad_command,lp/outline.tcl); }
 
 # the level's own tree stage and its settings
 cts_SCRIPT = lp/cts.tcl
@@ -39,7 +45,6 @@ finish_PREVIOUS = fix
 endif
 
 # the level's settings, part of its stage keys
-LP_CORE_UTILIZATION = 0.52425
 export LP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 export LP_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export LP_CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_R

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/spec_limits.tcl
 
 proc stop {text} {
   puts "FAIL $text"
@@ -11,8 +12,8 @@ proc picoseconds {seconds} {
 }
 
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
-if {$corner ni {ss ff}} {
-  stop "CHECK_CORNER is '$corner', not ss or ff"
+if {$corner ni $spec_chan_clk_corners} {
+  stop "CHECK_CORNER is '$corner', not one of $spec_chan_clk_corners"
 }
 set database [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne "" ? $::env(CHECK_DB) : "$build/final.odb"}]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -80,33 +81,39 @@ set latencies [lsort -real [lmap {pin corners} $pins {picoseconds [dict get $cor
 puts [format "     %d register clock pins, insertion %.1f to %.1f ps, mean %.1f ps" [llength $latencies] \
   [lindex $latencies 0] [lindex $latencies end] $mean]
 
-# The port carries no clk tag of its own, so its latency is read at the output of the cell that drives it.
-set port_net [[$block findBTerm chan_clk] getNet]
-set drivers [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-if {[llength $drivers] != 1} {
-  stop "$corner: chan_clk has [llength $drivers] drivers"
-}
-set driver [lindex $drivers 0]
-set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-set pin [get_pins $driver_name]
-set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-if {![dict exists $arrivals clk $corner]} {
-  stop "$corner: clk does not reach $driver_name"
-}
-set latency [picoseconds [dict get $arrivals clk $corner]]
-set difference [expr {$latency - $mean}]
-set tolerance $::env(CHAN_CLK_TOLERANCE_PS)
-set ok [expr {abs($difference) <= $tolerance}]
-puts [format "%-4s %s chan_clk latency %.1f ps at %s, %+.1f ps from the mean, limit %s ps, %s" \
-  [expr {$ok ? "ok" : "FAIL"}] $corner $latency $driver_name $difference $tolerance $parasitics]
-
-# the generated clock's source latency at the port itself, which adds the last wire, for comparison only
+# chan_clk at the port, where the neighbours take it
 set port_pin [sta::get_port_pin [get_ports chan_clk]]
 set at_port [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise 0]
-if {[dict exists $at_port chan_clk $corner]} {
-  puts [format "     chan_clk at the port %.1f ps, %+.1f ps from the mean" [picoseconds [dict get $at_port chan_clk $corner]] \
-    [expr {[picoseconds [dict get $at_port chan_clk $corner]] - $mean}]]
+if {![dict exists $at_port chan_clk $corner]} {
+  stop "$corner: chan_clk has no propagated arrival at its port"
+}
+set latency [picoseconds [dict get $at_port chan_clk $corner]]
+set difference [expr {$latency - $mean}]
+set within [expr {abs($difference) <= $spec_chan_clk_tolerance_ps}]
+puts [format "%-4s %s chan_clk latency %.1f ps at the port, %+.1f ps from the mean, limit %s ps, %s" \
+  [expr {$within ? "ok" : "FAIL"}] $corner $latency $difference $spec_chan_clk_tolerance_ps $parasitics]
+
+# the branch's last cell, for information
+set port_net [[$block findBTerm chan_clk] getNet]
+set drivers [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+if {[llength $drivers] == 1} {
+  set driver [lindex $drivers 0]
+  set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $driver_name] vertices] 0] rise 1]
+  if {[dict exists $arrivals clk $corner]} {
+    set at_driver [picoseconds [dict get $arrivals clk $corner]]
+    puts [format "     %s %.1f ps, %+.1f ps from the mean" $driver_name $at_driver [expr {$at_driver - $mean}]]
+  }
+} else {
+  puts "     chan_clk has [llength $drivers] drivers"
 }
 
+# tolerance setting of the tree stage
+set mismatch [setting_against_spec CHAN_CLK_TOLERANCE_PS $spec_chan_clk_tolerance_ps]
+if {$mismatch ne ""} {
+  puts "FAIL setting $mismatch"
+}
+
+set ok [expr {$within && $mismatch eq ""}]
 puts [expr {$ok ? "CLOCK_PIN PASS" : "CLOCK_PIN FAIL"}]
 exit [expr {$ok ? 0 : 1}]

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/spec_limits.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne "" ? $::env(CHECK_DB) : "$build/place.odb"}]
 if {![file exists $database]} {
@@ -36,17 +37,26 @@ set width [microns [$die xMax]]
 set height [microns [$die yMax]]
 puts "check_floorplan: $database, die [format %.3f $width] x [format %.3f $height] um"
 
+# flow settings
+foreach {variable figure} [list KEEPOUT_UM $spec_keepout_um MAX_ASPECT $spec_max_aspect CORE_UTILIZATION $spec_utilization] {
+  set mismatch [setting_against_spec $variable $figure]
+  result "setting $variable" [expr {$mismatch eq ""}] [expr {$mismatch eq "" ? "$figure, the specification's figure" : $mismatch}]
+}
+
 # outline and utilization
 set aspect [expr {max($width / $height, $height / $width)}]
-result aspect [expr {$aspect <= $::env(MAX_ASPECT)}] [format "%.3f, at most %s" $aspect $::env(MAX_ASPECT)]
+result aspect [expr {$aspect <= $spec_max_aspect}] [format "%.3f, at most %s" $aspect $spec_max_aspect]
 set property [odb::dbDoubleProperty_find $block synthesis_instance_area]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 if {$property eq "NULL"} {
   result utilization 0 "the floorplan stored no synthesized area"
 } else {
   set start [expr {100.0 * [$property getValue] / $core_area}]
-  result utilization [expr {$start <= 100.0 * $::env(CORE_UTILIZATION) + 0.5}] \
-    [format "%.1f%% at synthesis, target %.0f%% or less where the macros set the outline" $start [expr {100.0 * $::env(CORE_UTILIZATION)}]]
+  set least [expr {100.0 * $spec_utilization_least}]
+  set most [expr {100.0 * $spec_utilization}]
+  result utilization [expr {$start >= $least - 1e-6 && $start <= $most + 1e-6}] \
+    [format "%.2f%% at synthesis (%.0f um2 over %.0f um2 of core), from %.1f%% to %.1f%%" $start \
+      [$property getValue] $core_area $least $most]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -68,7 +78,7 @@ if {$synth eq "NULL" || $keepout eq ""} {
   result keep-out 0 "no u_synth or no hard blockage at the die corner"
 } else {
   set box [$synth getBBox]
-  set margin $::env(KEEPOUT_UM)
+  set margin $spec_keepout_um
   set pitch 0.048
   set inside [expr {[microns [$box xMin]] >= $margin - $pitch && [microns [$box yMin]] >= $margin - $pitch && \
     [microns [$keepout xMax]] - [microns [$box xMax]] >= $margin - 1e-3 && \
@@ -139,7 +149,7 @@ foreach bterm [$block getBTerms] {
   if {$wanted eq "" || $side ne $wanted} {
     lappend misplaced "$name:$side"
   }
-  if {$name eq "ref_clk" && $keepout ne "" && [microns [$box xMin]] > [microns [$keepout xMax]] + $::env(KEEPOUT_UM)} {
+  if {$name eq "ref_clk" && $keepout ne "" && [microns [$box xMin]] > [microns [$keepout xMax]] + $spec_keepout_um} {
     lappend misplaced "ref_clk:far from the synthesizer"
   }
 }

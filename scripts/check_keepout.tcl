@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/spec_limits.tcl
 
 proc stop {text} {
   puts "FAIL $text"
@@ -50,6 +51,11 @@ proc report {name offenders text} {
   }
 }
 
+# keep-out setting
+set mismatch [setting_against_spec KEEPOUT_UM $spec_keepout_um]
+report setting [expr {$mismatch eq "" ? {} : [list $mismatch]}] \
+  "flow settings that differ from the specification's keep-out of $spec_keepout_um um"
+
 # synthesizer and keep-out
 set synth [$block findInst u_synth]
 if {$synth eq "NULL" || [$synth getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
@@ -57,11 +63,11 @@ if {$synth eq "NULL" || [$synth getPlacementStatus] ni {PLACED FIRM LOCKED COVER
 }
 set synth_box [list [[$synth getBBox] xMin] [[$synth getBBox] yMin] [[$synth getBBox] xMax] [[$synth getBBox] yMax]]
 set die [$block getDieArea]
-set margin [expr {round($::env(KEEPOUT_UM) * $dbu)}]
+set margin [expr {round($spec_keepout_um * $dbu)}]
 lassign $synth_box x0 y0 x1 y1
 set keepout [list [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
   [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
-puts "     u_synth [box_text $synth_box], keep-out [box_text $keepout]"
+puts "     u_synth [box_text $synth_box], $spec_keepout_um um keep-out [box_text $keepout]"
 
 # cells and macros
 set intruders {}
