@@ -104,16 +104,19 @@ cycle w. Without a correction the next window starts with the first LLR word fro
 
 If tracking is enabled and the peak count reaches ``TRACK_THRESHOLD`` at a lag other than 0, the outer
 reader's delay changes by -l. The change waits for a non-LLR word leaving the funnel and is applied there,
-at word w + LAGS + LEAD + 5 at the earliest. The conditions are judged at the report, so a change that
-waits is applied at the next non-LLR word even if tracking has been turned off or the threshold raised
-since then, including at the word of the packet that does so.
+at word w + LAGS + LEAD + 5 at the earliest. The conditions are judged at the report, with the settings in
+force before the edge at which ``PEAK_0`` and ``PEAK_2`` change, so a change that waits is applied at the
+next non-LLR word even if tracking has been turned off or the threshold raised since then, including at the
+word of the packet that does so.
 
 After a correction the correlator counts nothing until the non-LLR word g at which the change is applied,
 then refills its sign history for LAGS cycles. The next window starts with the first LLR word from
 g + LAGS - LEAD, so that no window mixes signs from before and after the change. While no gap comes,
 tracking pauses. Both outer readers share the window, so a correction of either and a zone offset write of
-any reader restart it for both. A zone offset write restarts the window at once with the refill, and it
-drops a correction of either outer reader that has not yet been applied.
+any reader restart it for both. A zone offset write in beat p restarts the window at once with the refill,
+so that the next window starts with the first LLR word from p + LAGS - LEAD - 1, and it drops a correction
+of either outer reader that has not yet been applied. A zone offset write during the peak search drops that
+window's report, and ``PEAK_0`` and ``PEAK_2`` keep their values.
 
 History and histograms
 ----------------------
@@ -302,6 +305,9 @@ Signal                      From          Stage   Meaning
 ``arm``, ``disarm``         cfg           \-      one-cycle strobes
 ``zone_offset_0..2[9:0]``,  cfg           \-      register contents
 weights, scales, enables
+``zone_write_0..2``         cfg           \-      one-cycle strobe of a zone offset write of reader r
+``zone_write_any``          top           \-      a zone offset write of any reader, to align 0 and 2,
+                                                  which drop a step that waits
 ``synth_write``,            cfg           \-      ``SYNTH_CONTROL`` write strobe and data
 ``synth_write_data[10:0]``
 ``config_table_write``,     cfg           \-      firmware table write request: reader, lane, bin,

@@ -71,8 +71,9 @@ Plusargs                                                Checks                  
                                                         correction applied in a single non-LLR beat between LLR words,
                                                         with steps of up to 2 beats and, at two gap positions one
                                                         beat apart, of 3 to 8 beats; in release 1.1 a correction in
-                                                        a continuous track whose first idle beat comes 3 to 6 words
-                                                        after the search, both outer readers and reader 2 alone,
+                                                        a continuous track whose first idle beat is word
+                                                        w + LAGS + LEAD + 3 to + 6, both outer readers and reader 2
+                                                        alone,
                                                         and a write of ``ZONE_OFFSET_1``, ``_2`` or ``_0`` with its
                                                         current value while both corrections wait
 ``+test=history``                                       arm refused with words in flight at q = 0 and q = 8, accepted    R4, R5, C2
@@ -133,15 +134,11 @@ firmware ``TABLE`` or ``WEIGHT`` write   LLR word data with its table read from 
 engine update                            LLR word data from the swap until a ``STATUS`` read shows the
                                          engine idle; ``WEIGHT_r`` with automatic weights; ``STATUS``
                                          bits 2 to 4 outside 16 to 250 cycles after the swap
-correction                               ``DELAY_r`` and ``CLAMPS`` until the correction is applied;
-                                         ``PEAK_r`` during the peak search (at most 2 LAGS + 32 cycles);
-                                         an LLR word after a non-LLR word that may carry the correction
-                                         is accepted with either delay until one such word shows which
-correlator window phase                  each possible window start is counted, and ``PEAK_r`` is
-                                         accepted from any of them (up to eight different peaks);
-                                         once the phase is lost, ``PEAK_r`` after a window may have
-                                         ended and, if tracking is on, the data of LLR words,
-                                         ``DELAY_r`` and ``CLAMPS`` as well
+correction                               ``CLAMPS`` in a response sampled up to 6 cycles after the
+                                         edge that applies a correction with a clamp, because the
+                                         cycle in which a clamp is counted is not given
+correlator window phase                  nothing; stimulus whose outcome the specification leaves
+                                         open stops the run (Tracking in release 1.1)
 counters                                 a read within 24 cycles of an event that changes the counter
 ``WORD_COUNT``, ``RETURN_COUNT``         above 65,535 (wrap or saturation is not stated)
 ``ZONE_OFFSET_1`` write that changes q   the write's own response may be at either delay, at both or
@@ -312,103 +309,121 @@ of branches, and nothing in ``mrc_synth_ctrl`` is left uncovered.
 Tracking in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A correction must be applied exactly once, and the next window must start after it (Specification, Tracking).
-The release 1.1 testbench checks this in test=track with a continuous track from one clean source. Let w be
-the last word of the first window and LEAD as in the Specification, Tracking (4 at LAGS 32 and 12 at 96). One
-idle beat is placed at word w + LAGS + LEAD + 3, + 4, + 5 or + 6, followed by 150 LLR beats, a second idle
-beat, 2 LAGS + 336 LLR beats and 300 idle cycles. The case runs with two sets of zone offsets, and the
-registers are then compared with literal values as well as with the model:
+The model follows the correlator to the cycle as the Specification, Tracking and Alignment give it. Let w be
+the last LLR word of a window, g the non-LLR word that applies a correction and LEAD = (LAGS/2 + 2)/4 (4 at
+``LAGS`` = 32 and 12 at 96):
 
-================================ ======================= ===================== ===========================
-Zone offsets 0, 1, 2 (bits)      Track of readers 0, 2   ``DELAY_0, DELAY_2``  ``PEAK_0``, ``PEAK_2``
-================================ ======================= ===================== ===========================
-414, 400, 219                    406, 231                406, 231              lag 0, count 1,020 or more
-374, 400, 395                    374, 403                374, 403              lag 0, count 1,020 or more
-================================ ======================= ===================== ===========================
+================================== ========================================================================
+Event                              Model
+================================== ========================================================================
+window                             the 256 LLR words from its first LLR word on; a word is counted once
+                                   the outer signs LEAD words ahead of it are known
+``PEAK_0`` and ``PEAK_2``          change at edge w + LAGS + LEAD + 5, and a read sampled at that edge sees
+                                   the new value
+next window, no correction         starts with the first LLR word from w + LAGS + 2
+correction                         judged at the report on ``CONTROL`` and ``TRACK_THRESHOLD`` as they were
+                                   before its edge, and never for a peak at lag 0; applied at the first
+                                   non-LLR word g from w + LAGS + LEAD + 5, so ``DELAY_r`` changes at edge
+                                   g + 3 and word g + 5 is the first to use it
+next window after a correction     starts with the first LLR word from g + LAGS - LEAD
+zone offset write in beat p        a change at word p - 1, because word p + 4 is the first to use the new
+                                   delay; both windows restart from the first LLR word from
+                                   p + LAGS - LEAD - 1, and a waiting correction is dropped
+================================== ========================================================================
 
-The specification leaves the cycle of the correction strobe to the design, so the model takes every
-non-LLR word after the search as a possible gap for the change, up to the first one from 2 LAGS + 33 words
-after the window. The LLR words that follow a possible gap are accepted with the old or the new delay, and
-the first one that tells them apart decides where the change was made. After the change the model counts a
-window from every start between LAGS - LAGS/8 - 3 and LAGS + LAGS/8 + 3 words after the gap, and after a
-window without a correction from every start between LAGS + 1 and 2 LAGS + 33 words after it. A zone offset
-write restarts the window in the same way as a correction. A peak at lag 0 changes no delay and is not
-taken as a correction. The window phase is given up when more than 64 starts are possible or when the
-candidate windows end LAGS - LAGS/8 - 4 or more words apart. So that the older cases stay exact at any
-``LAGS``, the bursts of test=track are followed by 3 LAGS + 60 idle cycles, and the single idle beat of the
-single-beat corrections comes 2 LAGS + 42 words after the window.
+There is therefore one window phase at any time, and ``DELAY_r``, ``PEAK_r`` and the LLR words are compared
+in every cycle. ``CLAMPS`` is
+not compared for 6 cycles after a correction with a clamp, because the cycle in which a clamp is counted is
+not given. ``DELAY_r`` of the written reader and ``CLAMPS`` are not compared for 6 cycles after a zone offset
+write, and the first word after a change of D_r is accepted with the erasures described above.
 
-The testbench has a parameter ``LAGS``, 96 by default as in the design, which sizes the model and places the
-idle beats. The sign-off bench overrides no parameter and runs at 96. ``make bench-track-lags`` covers both
-ends of the range: it builds the patched testbench with Verilator (4 threads) at ``LAGS`` = 32 and 96 in
-build/bench-lags, each with a copy of ``mrc.sv`` whose default is changed, and runs test=track. ``BENCH_RTL``
-names another RTL folder and ``BENCH_LAGS`` the values.
+The model does not follow three cases and stops a run on them as a testbench fault, so they are not
+checked:
 
-On the release 1.1 RTL before the correlator was mended, the case with the idle beat at + 4 fails at both
-ends of the range, and the other positions pass:
+- a zone offset write during a peak search, which drops the window's report;
+- a zone offset write in beat p when word p - 2 or p - 1 is a non-LLR word that would apply a waiting
+  correction, because word p - 1 meets the write's own change;
+- a ``CONTROL`` or ``TRACK_THRESHOLD`` write at the edge of a report whose outcome it would change.
 
-====== ===================================================================================================
-LAGS   test=track, idle beat at + 4
-====== ===================================================================================================
-32     ``PEAK_0`` and ``PEAK_2`` at lag 0 with 781 and 778 (first set); ``DELAY_2`` 411 and ``PEAK_2`` at
-       lag -8 with 768 (second set), the second correction coming from a window that mixes signs
-96     ``PEAK_0`` and ``PEAK_2`` at lag 0 with 882 and 885 (first set), ``PEAK_2`` 886 (second set)
-====== ===================================================================================================
+Each was seen to stop a run of test=track on stimulus made for it, and the same run without it passes.
 
-With the correlator mended, test=track passes at 32 and 96 and the twelve runs pass at 96. Run one after
-another outside the sign-off, in turns with the testbench before these cases on a machine carrying other
-work, the twelve runs took 17.0 and 17.9 s against 16.7 and 21.0 s, so the difference is within that
-machine's noise. The track run alone takes 1.4 to 2.4 s against 1.2 s.
+test=track checks the timing with a continuous track from one clean source. One idle beat is placed at word
+w + LAGS + LEAD + 3, + 4, + 5 or + 6, so that the first two positions leave the correction waiting for a
+second idle beat 150 words later. 2 LAGS + 336 LLR beats and 300 idle cycles follow. Within them ``PEAK_2``
+is read twice, sampled at the edge before the report of the window after the correction and at that edge,
+which fixes the refill to the cycle. The case runs with two sets of zone offsets, and the registers are also
+compared with literal values:
 
-A zone offset write must drop a correction that waits (Specification, Tracking). The sign-off's mutant draw
-on the delivered RTL left mutant 17 alive: ``zone_write_0 || zone_write_1`` stuck at 0 in the logic of
-``u_align_0.zone_write_any`` (rtl/mrc.sv:305 of the patched copy). With it, a write of ``ZONE_OFFSET_0`` or
-``ZONE_OFFSET_1`` leaves a waiting correction of either outer reader in place. The bench did not reach this,
-because the firmware rule of 300 idle cycles around a zone write lets every waiting correction be applied
-before the write.
+================== ================ ===================== ========================= =======================
+Zone offsets       Track of         ``DELAY_0``,          ``PEAK_0``, ``PEAK_2``    ``PEAK_2`` before and
+0, 1, 2 (bits)     readers 0, 2     ``DELAY_2``           after 300 idle cycles     at the report
+================== ================ ===================== ========================= =======================
+414, 400, 219      406, 231         406, 231              lag 0, count 1,000 or     lag -12, then lag 0
+                                                          more
+374, 400, 395      374, 403         374, 403              lag 0, count 1,000 or     lag -8, then lag 0
+                                                          more
+================== ================ ===================== ========================= =======================
 
-The last case of test=track therefore breaks that rule on purpose. With the first set of zone offsets
-(q = 100) and tracking on, a continuous track runs on past the first window, so both corrections wait for a
-gap. A write of ``ZONE_OFFSET_1``, ``ZONE_OFFSET_2`` or ``ZONE_OFFSET_0`` with its current value, which
-moves no delay, comes 2 LAGS + 40 beats after the window's last beat. The write acts a few cycles after its
-beat, and its own word, the first non-LLR word after the search, leaves the funnel 100 cycles later, so the
-write must drop both corrections. The track then goes on with reads sent as single packets, counted in beats
-after the write:
+The exact counts, 1,018 to 1,024, are the model's. The single idle beat of the single-beat corrections comes
+2 LAGS + 42 words after the window, and the bursts of test=track are followed by 3 LAGS + 60 idle cycles, so
+that every burst starts a window at any ``LAGS``.
+
+A zone offset write must drop a correction that waits. The last case of test=track breaks the firmware rule
+of 300 idle cycles on purpose. With the first set of zone offsets (q = 100) and tracking on, a continuous
+track runs past the first window, so both corrections wait, and ``ZONE_OFFSET_1``, ``ZONE_OFFSET_2`` or
+``ZONE_OFFSET_0`` is written with its current value 2 LAGS + 40 beats after the window's last beat. The
+write's own word is the first non-LLR word after the report, so the write must drop both corrections. The
+track goes on with reads sent as single packets, counted in beats after the write:
 
 =================== ============================================ ================================================
 Beats               Read                                         Expected
 =================== ============================================ ================================================
 151, 152            ``DELAY_0``, ``DELAY_2``: the first gap      414, 219 (no correction applied)
                     after the write
+2 LAGS + 157, + 158 ``PEAK_2``, sampled at the edge before the   lag -12 with the first window's count, then
+                    report of the window that the write          with the restarted window's (the model's
+                    restarted and at that edge                   values)
 2 LAGS + 200, + 201 ``PEAK_0``, ``PEAK_2``: the first gap after  lag 8 and -12, count 1,000 or more
-                    the strobe of the window that the write
-                    restarted
+                    that report
 2 LAGS + 222, + 223 ``DELAY_0``, ``DELAY_2``                     406, 231
 3 LAGS + 802 on     ``PEAK_0``, ``PEAK_2``, ``DELAY_0``,         lag 0, count 1,020 or more; 406, 231
                     ``DELAY_2`` after 300 idle cycles
 =================== ============================================ ================================================
 
-The second window holds the non-LLR words of the write and of the first reads, so its counts are 1,016 to
-1,021. The model accepts a zone write inside traffic only when it moves no delay and does not change q, a
-correction waits, the write comes at least 4 cycles after the latest strobe that the model allows (word
-w + 2 LAGS + 33), q is at least 8, and the words from 5 before to 1 after the write's cycle are LLR words.
-Any other zone write inside traffic still stops the run. The model drops both corrections at the write and
-compares ``DELAY_0`` and ``DELAY_2`` again from 6 cycles after it. At ``LAGS`` = 96, a write LAGS + 20 beats
-earlier, before that strobe, and a write of ``ZONE_OFFSET_1`` with a value 4 higher were each seen to stop
-the run.
+The restarted window holds the non-LLR words of the write and of the first reads, so its counts are 1,015
+to 1,022. The model accepts a zone write inside traffic only when it moves no delay and does not change q, a
+correction waits, and q is at least 8. Any other zone write inside traffic still stops the run. This case
+catches mutant 17 (``assign zone_write_any = 1'b0 || zone_write_2;`` in rtl/mrc.sv of the patched copy) at
+both ends of the range, first on the LLR words from the one that would use the corrected delay of the
+write's own word.
 
-The case passes at ``LAGS`` = 32 and 96, and all twelve runs pass at 96. On a copy of the patched RTL with
-the mutant (``assign zone_write_any = 1'b0 || zone_write_2;``), ``make bench-track-lags
-BENCH_RTL=<copy> BENCH_LAGS_DIR=build/bench-lags-mutant`` fails at both ends of the range. The first
-failures are the LLR words from the one that first uses the corrected delay of the write's own word (LAGS =
-96: ``output after edge 117668: expected valid 1 resp 0 tag 00 data 7f7fa69a (mask ffffffff), seen 1 0 00
-7f5a7f80``, and 9 more). With the model's comparison of the pins turned off in a scratch copy, the literal
-checks fail too, for ``ZONE_OFFSET_1`` and ``ZONE_OFFSET_0``: ``DELAY_0 406 and DELAY_2 231 after the write,
-expected 414 and 219``, and the window after the write peaks at lag 0 with 982 and 980. The
-``ZONE_OFFSET_2`` write passes on the mutant, because ``zone_write_2`` stays in the term.
+The case was also run on two faulty correlators:
 
-Run one after another outside the sign-off, the twelve runs took 14.9 and 15.0 s in two passes, and
-test=track takes 1.55 to 1.59 s against 1.40 to 1.46 s without this case.
+========================================== ====== =================================================================
+``mrc_corr``                               LAGS   First failures of test=track
+========================================== ====== =================================================================
+the wait can end at word                   32     idle beat at + 4 only, in both sets: ``PEAK_2`` sampled at the
+w + LAGS + LEAD + 4 (no ``step_strobed``)         edge before the report of the window after the correction is
+                                                  lag 0 count 776, expected lag -12 count 1,022; that window
+                                                  peaks at lag 0 with 778 and 776
+\                                          96     idle beat at + 4 only, in both sets: the same read is lag 0
+                                                  count 885, expected lag -12 count 1,024; that window peaks at
+                                                  lag 0 with 884 and 885
+``last_position`` also true at position    32     the windows after the single-beat corrections first:
+LAGS - 2 outside the search, so every             ``PEAK_0`` 547, expected 545 (lag -11), and nine more
+refill is one cycle short                         ``PEAK_r`` reads
+\                                          96     every continuous case: ``PEAK_2`` sampled at the edge before
+                                                  the report of the window after the correction is already lag 0
+                                                  count 1,024, expected lag -12 count 1,024
+========================================== ====== =================================================================
+
+The testbench has a parameter ``LAGS``, 96 by default as in the design, which sizes the model and places the
+idle beats and reads. The sign-off bench overrides no parameter and runs at 96. ``make bench-track-lags``
+covers both ends of the range: it builds the patched testbench with Verilator (4 threads) at ``LAGS`` = 32
+and 96 in build/bench-lags, each with a copy of ``mrc.sv`` whose default is changed, and runs test=track.
+``BENCH_RTL`` names another RTL folder and ``BENCH_LAGS`` the values. test=track passes at 32 and 96, and the
+twelve runs pass at 96. Run one after another outside the sign-off on a shared machine, test=track takes
+about 1.0 s at 96 and the twelve runs 14.7 s.
 
 Not covered
 -----------
