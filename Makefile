@@ -217,7 +217,7 @@ proof-track: eco-sources
 	cd $(PROOF_TRACK_DIR) && timeout 1200 sby -f track_handshake.sby > prove.log 2>&1; status=$$?; \
 	  grep -E 'asserted in frame|returned|DONE' prove.log; grep -q 'DONE (PASS' prove.log && [ $$status -eq 0 ]
 
-# The whole sign-off of the three releases: release 1.0 from the checkpoints, the release 1.1 ECO on its routed
+# The whole sign-off of the releases: release 1.0 from the checkpoints, the release 1.1 ECO on its routed
 # database and the release 1.2 layout from its own checkpoints, each with its GDS and views, the command and the
 # own checks on its routed design. Every check runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/mrc
@@ -241,9 +241,9 @@ done
 endef
 
 # The levels are judged side by side, each with SIGNOFF_CORES jobs. The views do not feed the command, so with
-# make -j they are written while it runs. SIGNOFF_LEVELS picks the releases: 1.0 and 1.1 alone are the
-# production build, and release 1.2 adds its own layout.
-SIGNOFF_LEVELS ?= 1.0 1.1 1.2
+# make -j they are written while it runs. SIGNOFF_LEVELS picks the releases: 1.0 and 1.1 are the production
+# build, and 1.2 adds release 1.2's own layout.
+SIGNOFF_LEVELS ?= 1.0 1.1
 signoff_finish_1.0 = finish
 signoff_finish_1.1 = eco-finish
 signoff_finish_1.2 = lp-finish

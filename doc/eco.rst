@@ -1,9 +1,11 @@
 Release 1.1 ECO
 ===============
 
-Release 1.1 adds ``LOCK_LOSSES`` (Interface document, Losses of lock) and changes ``ID`` to 0x4D524302. It
-is built as an ECO on the routed database of release 1.0, which stays signed off and is rebuilt by make
-exactly as before. The checkout's rtl/ and tb/ hold release 1.0. The changes of release 1.1 are the patches
+Release 1.1 adds ``LOCK_LOSSES`` (Interface document, Losses of lock) and changes ``ID`` to 0x4D524302.
+Release 1.1.1 is the same ECO with the correlator's wait mended as well: the window waits for the non-LLR
+word at which the alignment units apply a correction, and a zone offset write of any reader drops a
+correction that waits (Specification, Tracking). Both are built as an ECO on the routed database of release
+1.0, which stays signed off and is rebuilt by make exactly as before. The checkout's rtl/ and tb/ hold release 1.0. The changes of release 1.1 are the patches
 eco/rtl.patch (RTL) and eco/tb.patch (testbench and reference model), which make applies to a copy under
 build/mrc_eco1/src. eco/design.json points the sign-off at that copy, and signoff/mrc_eco1.toml is the
 release's sign-off configuration, with the same locked limits as release 1.0, a ``[frozen]`` table and the
@@ -19,11 +21,14 @@ its inputs changes.
 Step            Script                  Work
 =============== ======================= ==============================================================
 eco-sources     eco/eco.mk              copy of rtl/ and tb/ with the patches applied
-eco-synth       flow/synth.tcl          the frozen synthesis script on the patched copy
+eco-synth       flow/synth.tcl,         the frozen synthesis script on the patched copy, then the
+                eco/rename.py           start netlist's names for a register array that synthesis
+                                        named otherwise
 eco-patch       eco/patch.tcl           changed register cones copied into the routed database of
                                         release 1.0, dead gates removed
 eco-place       eco/place.tcl           new cells placed with every start cell locked, new registers
-                                        hung on the nearest clock leaves
+                                        hung on the nearest clock leaves, new scan flops linked into
+                                        a chain
 eco-route       eco/route.tcl           setup repair on the placement estimate, hold repair on
                                         extracted wires, the touched nets routed again
 eco-fix         eco/fix.tcl             new cells sized against the routed database's extracted
@@ -34,8 +39,13 @@ eco-finish      flow/finish.tcl         the frozen finish script: fill, supply p
 
 No tool computes a functional patch, so the patch step compares the two netlists register by register.
 Registers keep their names through synthesis, and a register that synthesis names by number is a copy of a
-named register with the same inputs, so it is named after that register. A register is changed when it is
-new, or when it lies in a unit that the patch changes (``u_cfg``, ``u_synth_ctrl``) and the leaves of its
+named register with the same inputs, so it is named after that register. A register array is the exception:
+synthesis names it either by entry and bit (``bank_2[10][0]_reg``) or by chunks of 32 entries and a flat bit
+(``bank_2[0][110]_reg``), and the choice changed for ``u_corr.bank_2`` when the correlator changed. The
+synthesis step therefore gives such an array the start netlist's names, and accepts the pairing only if every
+register of the array then reads the same registers of the array as its counterpart in the start netlist.
+A register is changed when it is new, or when it lies in a unit that the patch changes (``u_cfg``,
+``u_synth_ctrl``, ``u_align_0`` to ``u_align_2``, ``u_corr``) and the leaves of its
 input cones (registers, macro pins, ports and constants) differ. The gates of each changed register's cones
 are copied from the new netlist into the database under new names (``eco1_cell_*``, nets ``eco1_net_*``),
 with each leaf taken from the database: a register's or macro's own output, an input port after its port
@@ -57,9 +67,13 @@ buffers and inverters give the most loads, with an inverter for a tap point of t
 a register's own output is often weak and on a critical path (run records ECO first routed run and ECO tap
 run). A cell that then drives no load is removed, and its inputs are looked at in turn.
 
-The new registers have an asynchronous reset, like ``SYNTH_CONTROL``, so they stay out of the scan chains by
-the same rule as every such flop, and the chains of release 1.0 are unchanged. Each new register hangs on
-the leaf net of the nearest register of its clock, at most four on one leaf.
+The new registers of ``LOCK_LOSSES`` have an asynchronous reset, like ``SYNTH_CONTROL``, so they stay out of
+the scan chains by the same rule as every such flop. A new plain flop takes its scan twin with the scan
+enable in the patch step, as the flow's floorplan stage does, and the placement step links it into the chain
+just ahead of the nearest scan flop on its clock leaf: it takes that flop's scan input, and its own output
+feeds that flop. The correlator's ``u_corr.step_strobed_reg`` is the only such flop, so one chain is one
+flop longer than in release 1.0. Each new register hangs on the leaf net of the nearest register of its
+clock, at most four on one leaf.
 
 The routing step reads parasitics extracted from the placed database, in a session of its own. Setup is
 repaired on the placement estimate, which gives the new nets their wires, to a margin of 12 ps; the

@@ -58,7 +58,7 @@ $(eval $(call eco_step_rule,eco-synth,libs eco-sources synth,flow/synth.tcl eco/
 # changed cones into the routed database, dead gates swept
 $(eval $(call eco_step_rule,eco-patch,route eco-synth,eco/patch.tcl eco/netlist.tcl eco/match.py flow/common.tcl \
   $(SS_LIBS) $(SRAM_LIBS) $(call synth_view,ss) $(BUILD_DIR)/route.odb $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v $(CELL_LEFS) $(MACRO_LEFS),$(ECO_DIR)/patched.odb,\
-  $(ECO_UNITS),\
+  $(ECO_UNITS) $(SCAN_CELL_SIZES),\
   ECO_START_DB=$(BUILD_DIR)/route.odb ECO_START_NETLIST=$(BUILD_DIR)/synth.v $(call openroad_command,eco/patch.tcl)))
 
 # new cells placed with every other cell locked, new registers on the nearest clock leaves

@@ -112,10 +112,24 @@ dict for {endpoint cone} $new_endpoints {
 }
 puts "eco: [llength $changed] registers with a changed cone, [llength $added] of them new"
 
-# new registers, unplaced until the placement step
+# New registers, unplaced until the placement step. A plain flop takes its scan twin with the scan enable, as
+# in the flow's floorplan stage, and the placement step links it into a chain.
+set scan_twins [dict create]
+foreach pair $::env(SCAN_CELL_SIZES) {
+  lassign [split $pair :] plain scan
+  dict set scan_twins $plain $scan
+}
+set scan_enable [$block findNet scan_en]
 foreach name $added {
-  set master [$db findMaster [lindex [dict get $new cells $name] 0]]
-  odb::dbInst_create $block $master $name
+  set master_name [lindex [dict get $new cells $name] 0]
+  if {[regexp {^(DFFHQNx\d)(_ASAP7_75t_\w+)$} $master_name -> size flavour] && [dict exists $scan_twins $size]
+      && ![string match *stage1* $name]} {
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $size]$flavour] $name]
+    [$inst findITerm SE] connect $scan_enable
+    puts "eco: $name as [[$inst getMaster] getName], to be linked into a scan chain"
+  } else {
+    odb::dbInst_create $block [$db findMaster $master_name] $name
+  }
 }
 
 # The net that a leaf of the patched netlist stands for in the database: a register's or macro's own output,

@@ -118,6 +118,39 @@ dict for {name peers} $clock_peers {
   dict incr leaf_loads $leaf
   puts "eco: $name on [$leaf getName], beside [$best getName] ([expr {$best_distance / 1000.0}] um)"
 }
+# A new scan flop goes into the chain just ahead of the nearest scan flop on its clock leaf: it takes that
+# flop's scan input and feeds it from its own output, as the chains' links do.
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL" || [$scan_in getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set leaf [[$inst findITerm CLK] getNet]
+  set best ""
+  foreach iterm [$leaf getITerms] {
+    set other [$iterm getInst]
+    set other_scan_in [$other findITerm SI]
+    if {$other eq $inst || ![is_kept [$other getName]] || $other_scan_in eq "NULL" || [$other_scan_in getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$other getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no scan flop on [$leaf getName] to link $name ahead of"
+  }
+  set link [[$best findITerm SI] getNet]
+  [$best findITerm SI] disconnect
+  $scan_in connect $link
+  [$best findITerm SI] connect [[$inst findITerm QN] getNet]
+  puts "eco: $name linked into the scan chain ahead of [$best getName], from [$link getName]"
+}
 global_connect
 
 write_db $build/placed.odb
