@@ -124,6 +124,38 @@ L8    minor    The 128-cycle hold after a write was justified   The text gives 8
                1.1 GHz.
 ===== ======== ================================================ ============================================= ==============================
 
+Release 1.1.1 review
+--------------------
+
+Release 1.1 was read again against the Tracking rule that no window mixes signs from before and after a
+correction, and its checks against the requirements. Each row gives the case and the change.
+
+===== ======== ================================================ ============================================= ==============================
+Row   Severity Failing case                                     Change                                        Covered by
+===== ======== ================================================ ============================================= ==============================
+T1    serious  A non-LLR word in the cycle right after a        The correlator keeps the strobes of the       test=track (idle beat at
+               correction's strobe ended the correlator's wait, previous cycle out of its gap condition, so   w + LAGS + LEAD + 3 to + 6),
+               but the alignment units apply the change only    its wait ends where the change is applied.    make bench-track-lags,
+               from the second cycle after it: the new window                                                 make proof-track
+               mixed signs and could correct a reader twice.
+T2    serious  A zone offset write of reader 1 or of the other  A zone offset write of any reader drops a     test=track (zone writes while
+               outer reader restarted the windows but left a    waiting correction of both outer readers.     corrections wait),
+               waiting correction to be applied in the refill.                                                make proof-track
+T3    minor    The reference model ended its wait without the   The model follows the correlator to the       test=track, every run
+               change too, and took windows from a set of       cycle as the Specification gives it.
+               possible starts.
+T4    minor    CI ran coverage and mutants on release 1.0's     CI runs both on the patched copy and the      make ci
+               RTL only, not on the RTL that is delivered.      bench alone on release 1.0.
+T5    minor    The keep-out, floorplan and clock-pin checks     The checks hold the specification's figures,  check-keepout, check-floorplan,
+               took their limits from the flow's settings,      fail on a differing setting and judge         check-clock-pin
+               judged chan_clk at its driver and accepted any   ``chan_clk`` at its port; the start must lie
+               start utilization below 52.5%.                   from 51.9% to 52.0%.
+T6    minor    Twelve statements of the Specification and the   Rewritten: firmware table writes, the lost-   the documents
+               Interface document were false, reversed or       beat pairing, arming and disarming edges,
+               tied to no cycle.                                the correction's first word, the window's
+                                                                timing, swap pending, data during reset.
+===== ======== ================================================ ============================================= ==============================
+
 Release 1.2 review
 ------------------
 

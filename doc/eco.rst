@@ -69,10 +69,11 @@ run). A cell that then drives no load is removed, and its inputs are looked at i
 
 The new registers of ``LOCK_LOSSES`` have an asynchronous reset, like ``SYNTH_CONTROL``, so they stay out of
 the scan chains by the same rule as every such flop. A new plain flop takes its scan twin with the scan
-enable in the patch step, as the flow's floorplan stage does, and the placement step links it into the chain
-just ahead of the nearest scan flop on its clock leaf: it takes that flop's scan input, and its own output
-feeds that flop. The correlator's ``u_corr.step_strobed_reg`` is the only such flop, so one chain is one
-flop longer than in release 1.0. Each new register hangs on the leaf net of the nearest register of its
+enable in the patch step, as the flow's floorplan stage does, and the placement step links it into one of
+the shortest chains, so that the chains stay within one flop of each other. It goes just ahead of that
+chain's scan flop nearest to it, on its own clock leaf where the chain has one: it takes that flop's scan
+input, and its own output feeds that flop. The correlator's ``u_corr.step_strobed_reg`` is the only such
+flop, so one chain of 759 flops becomes 760 long. Each new register hangs on the leaf net of the nearest register of its
 clock, at most four on one leaf.
 
 The routing step reads parasitics extracted from the placed database, in a session of its own. Setup is

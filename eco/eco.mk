@@ -62,7 +62,7 @@ $(eval $(call eco_step_rule,eco-patch,route eco-synth,eco/patch.tcl eco/netlist.
   ECO_START_DB=$(BUILD_DIR)/route.odb ECO_START_NETLIST=$(BUILD_DIR)/synth.v $(call openroad_command,eco/patch.tcl)))
 
 # new cells placed with every other cell locked, new registers on the nearest clock leaves
-$(eval $(call eco_step_rule,eco-place,eco-patch,eco/place.tcl flow/common.tcl,$(ECO_DIR)/placed.odb,,\
+$(eval $(call eco_step_rule,eco-place,eco-patch,eco/place.tcl flow/common.tcl,$(ECO_DIR)/placed.odb,$(SCAN_CHAINS),\
   $(call openroad_command,eco/place.tcl)))
 
 # setup on the placement estimate, hold on extracted wires, then the touched nets routed again

@@ -118,38 +118,86 @@ dict for {name peers} $clock_peers {
   dict incr leaf_loads $leaf
   puts "eco: $name on [$leaf getName], beside [$best getName] ([expr {$best_distance / 1000.0}] um)"
 }
-# A new scan flop goes into the chain just ahead of the nearest scan flop on its clock leaf: it takes that
-# flop's scan input and feeds it from its own output, as the chains' links do.
+# A new scan flop goes into one of the shortest chains, so that the chains stay within one flop of each other,
+# just ahead of the scan flop of that chain nearest to it on its clock leaf, or else nearest anywhere: it takes
+# that flop's scan input and feeds it from its own output, as the chains' links do. Chains are traced from
+# each scan_in through the links' buffers and inverters.
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[scan_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  return $loads
+}
+set chain_of [dict create]
+set chain_length [dict create]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  dict set chain_length $chain 0
+  while {[llength [set loads [scan_loads $net]]] == 1} {
+    set flop [lindex $loads 0]
+    if {[dict exists $chain_of [$flop getName]]} {
+      error "eco: scan chain $chain meets [$flop getName] twice"
+    }
+    dict set chain_of [$flop getName] $chain
+    dict incr chain_length $chain
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $loads] > 1} {
+    error "eco: scan chain $chain forks"
+  }
+}
+puts "eco: scan chain lengths [dict values $chain_length]"
+
 foreach name $new_cells {
   set inst [$block findInst $name]
   set scan_in [$inst findITerm SI]
   if {$scan_in eq "NULL" || [$scan_in getNet] ne "NULL"} {
     continue
   }
+  set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
   lassign [$inst getLocation] x y
   set leaf [[$inst findITerm CLK] getNet]
   set best ""
-  foreach iterm [$leaf getITerms] {
-    set other [$iterm getInst]
-    set other_scan_in [$other findITerm SI]
-    if {$other eq $inst || ![is_kept [$other getName]] || $other_scan_in eq "NULL" || [$other_scan_in getNet] eq "NULL"} {
+  foreach other [$block getInsts] {
+    set other_name [$other getName]
+    if {![dict exists $chain_of $other_name] || [dict get $chain_length [dict get $chain_of $other_name]] != $shortest} {
       continue
     }
     lassign [$other getLocation] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set on_leaf [expr {[[$other findITerm CLK] getNet] eq $leaf}]
+    if {$best eq "" || $on_leaf > $best_on_leaf || ($on_leaf == $best_on_leaf && $distance < $best_distance)} {
       set best $other
       set best_distance $distance
+      set best_on_leaf $on_leaf
     }
   }
   if {$best eq ""} {
-    error "eco: no scan flop on [$leaf getName] to link $name ahead of"
+    error "eco: no scan flop to link $name ahead of"
   }
+  set chain [dict get $chain_of [$best getName]]
   set link [[$best findITerm SI] getNet]
   [$best findITerm SI] disconnect
   $scan_in connect $link
   [$best findITerm SI] connect [[$inst findITerm QN] getNet]
-  puts "eco: $name linked into the scan chain ahead of [$best getName], from [$link getName]"
+  dict set chain_of $name $chain
+  dict incr chain_length $chain
+  puts "eco: $name linked into scan chain $chain ahead of [$best getName] ([expr {$best_distance / 1000.0}] um,\
+    [expr {$best_on_leaf ? "same" : "another"} ] clock leaf), from [$link getName]"
 }
 global_connect
 
