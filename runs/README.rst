@@ -23,6 +23,9 @@ eco-tap             1f2d8d4  sign-off     +9.8     0        +8.5      \-        
 release-1.1-attempt 0e52aeb  ECO route    -316.4   -1017.7  +9.2      \-        0     \-         \-
 eco-matched         562435c  sign-off     +14.3    0        +7.7      \-        0     \-         \-
 release-1.1         09a311a  sign-off     +16.0    0        +8.1      \-        0     \-         \-
+correlator-first    e507c0b  sign-off     +17.5    0        +7.8      \-        0     \-         \-
+correlator-leaf     f739859  ECO route    +16.5    0        +8.4      \-        0     \-         \-
+correlator-eco      1e14b3f  sign-off     +17.2    0        +7.9      \-        0     \-         \-
 lp-first            fbbe1e9  sign-off     +18.7    0        -8.4      0         0     \-         46,982
 lp-second           d1ff6b2  sign-off     -7.6     -11.9    +0.3      0         \-    \-         46,403
 lp-second-fix       11365d0  sign-off     +14.7    0        +4.0      \-        \-    \-         46,523
@@ -31,8 +34,10 @@ lp-third            8fecfa3  sign-off     -46.1    -46.1    +4.8      0         
 
 The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)
 except eco-tap, whose figures are the sign-off command's on a layout with the patch nets unrouted, and
-eco-matched and release-1.1, whose figures are the sign-off command's (eco-matched failed electrical on a
-rerouted constant net; release-1.1 passed every check with the release bars). The lp rows are the sign-off
+eco-matched, release-1.1, correlator-first and correlator-eco, whose figures are the sign-off command's
+(eco-matched failed electrical on a rerouted constant net; release-1.1 passed every check with the release
+bars; correlator-first passed the command and failed check-final-floorplan on a flop outside the scan
+chains; correlator-leaf, stopped before its sign-off, failed the same check on unbalanced chains). The lp rows are the sign-off
 command's figures on release 1.2's layouts, whose cells are its placed_cells figure. Area is
 all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
 7,152 taps and 23 macros; fill and decap cells are left out. Hold is read before any hold repair, which belongs to the clock tree stage. The LAGS = 64

@@ -15,7 +15,72 @@ doc/design_review.rst and, for chip integration, doc/integration.rst.
 
 ## Status
 
+### Release 1.1.1 (production)
+
+Release 1.1.1 mends a fault of the correlator's tracking that releases 1.0 and 1.1 carry. The correlator
+ended its wait after a correction at the first non-LLR word after the strobe, while the alignment units
+apply the correction only from the second cycle after it. A non-LLR word in the cycle right after the
+strobe therefore restarted the window without the change, which was applied later in the middle of the
+new window: that window mixed signs from before and after the change, and could correct the reader a
+second time by the same lag. The correlator now waits for exactly the word at which the alignment units
+apply the change, and a zone offset write of any reader, which restarts the windows, also drops a
+correction that waits (Specification, Tracking). The mend is part of the release 1.1 RTL patch
+(eco/rtl.patch) and is built as the same ECO on the routed database of release 1.0 (level `mrc_eco1`,
+doc/eco.rst), so the ports, pins, outline, views and `LOCK_LOSSES` of release 1.1 are unchanged. `ID`
+stays 0x4D524302, so firmware cannot tell release 1.1.1 from release 1.1.
+
+The bench's track run covers the fault: the idle beat at word w + LAGS + LEAD + 3 to + 6 after a window,
+in two sets of zone offsets, and zone offset writes while corrections wait, with the reference model
+following the correlator's timing to the cycle (doc/verification.rst, Tracking in release 1.1). It fails
+on the unmended RTL at LAGS 32 and 96, and `make bench-track-lags` runs it at both ends of the range.
+`make proof-track` proves with SymbiYosys that the correlator's wait ends in exactly the cycle in which a
+step reaches a delay and that no step is held outside the wait, for any reset, zone write, peak and
+threshold (tests/track_handshake); it fails on the unmended correlator and on alignment units that drop
+only their own reader's step.
+
+Release 1.1.1 is signed off by run correlator-eco (runs/correlator-eco.rst, commit 1e14b3f for the layout)
+in one build folder: release 1.0 built from an empty folder, the ECO from the patched copy, and `make
+signoff` with `--record` on the ECO, which wrote its rows of runs/signoff.csv and ended in SIGNOFF PASS
+for `mrc_eco1` (29 passed) with every own check passing; release 1.0 passed beside it (29 passed). The
+release bars are judged by one `make -j3 signoff SIGNOFF_FLAGS=--release` on that build after the rows
+are committed.
+The first build of the ECO passed the sign-off but left the correlator's new register outside the scan
+chains, which check-final-floorplan failed, and the second linked it into a chain that was already one flop
+longer than others; the ECO now links a new plain flop into one of the shortest chains, and the figures
+below are those of the third build.
+
+| Target (release 1.1.1) | Goal | Release 1.1 | Release 1.1.1 (run correlator-eco) | Check |
+| --- | --- | --- | --- | --- |
+| start cells moved | 0 | 0 | 0 | signoff goals, frozen |
+| setup WNS at SS | at least +10 ps | +16.0 ps | +17.2 ps (u_calib.active_bank_reg to u_calib.agree_0[14]_reg, a path of release 1.0) | signoff goals |
+| hold, every mode and corner | at least +5 ps | +8.1 ps | +7.9 ps (FF, both modes, an SRAM address pin of u_hist_0) | signoff goals |
+| bench, coverage, mutants | as release 1.1 | 12 runs pass, 99.7% / 99.3%, 28 of 30 and 20 of 20 | 12 runs pass, 99.7% / 99.3%, 28 of 30 and 20 of 20 | signoff on signoff/mrc_eco1.toml, and in CI |
+| tracking at both ends of LAGS, and the wait's proof | pass | \- (the fault) | pass at 32 and 96; proved | make bench-track-lags, make proof-track |
+| cells at synthesis | about 50,000 | 47,115 | 44,997 | signoff size |
+| power at TT | figure | 185.3 mW | 185.3 mW | signoff power |
+| cells added / removed / start cells resized | figures | 694 / 193 / 0 | 1,113 / 401 / 0 (449 taps, 30 tie cells) | ECO routing and fixing steps |
+| own checks on the routed design | pass | pass | every own check passes | make signoff |
+
+Open for release 1.1.1:
+- `ID` is unchanged, so firmware cannot tell release 1.1.1 from release 1.1.
+- The bench cannot drive three tracking cases that the Specification, Tracking now fixes: a zone offset
+  write during the peak search, a zone offset write next to the non-LLR word that would apply a waiting
+  correction, and a `CONTROL` or `TRACK_THRESHOLD` write at the report's edge. The model stops a run on them
+  (doc/verification.rst, Tracking in release 1.1). The proof covers the first two for the wait itself.
+- The proof cuts the peak search's results free and takes the buffer macro's read data as free, so it says
+  nothing of the counts.
+- 449 of the 1,113 added cells are tap buffers, and each detailed route of the ECO works over the whole
+  block (about 20 to 28 minutes).
+- The release was judged in steps on one build, not from a clean clone in one run.
+
 ### Release 1.2 (in progress)
+
+Work on release 1.2 is paused behind release 1.1.1. Its runs below laid out the patched netlist of release
+1.1, before the correlator repair. The level now starts from the repaired netlist, whose synthesized area
+(18,972 um2) differs from the one its fixed floorplan utilization was chosen for, so lp/outline.tcl now
+derives that utilization from the two netlists' areas and keeps release 1.0's outline (204.228 x 181.710 um,
+checked through the floorplan stage at commit 30659e7). It has not been laid out again, and CI builds it
+through global placement.
 
 Release 1.2 (level `mrc_lp`) is a new layout of the release 1.1 RTL for less power, as a drop-in replacement
 for release 1.1: the same ports, pins, pin order and outline (the `[frozen]` check against release 1.1's
@@ -54,6 +119,7 @@ only. The figures below are those runs'; lp-third's are from the whole sign-off.
 | clock slew at TT | at most 60 ps | 26.8 ps | 68.2 ps | 53.0 ps | 52.9 ps | signoff clocks |
 
 Open for release 1.2:
+- A layout of the repaired netlist: every figure below is from the netlist before the correlator repair.
 - Setup and the hold goal after the fixing stage (run lp-third): hold repair on the routed database put
   buffers on a long input wire whose extracted delay came out about 60 ps above the step's estimate, and
   the last hold misses sit on scan links out of the moved leaves. The tree stage of commit a921e21 moves
@@ -69,13 +135,15 @@ Open for release 1.2:
 - The chan_clk branch is all BUFx12, so only one length fits both corners (review row P5).
 - lp/cts.tcl repeats the session set-up, root rewiring, SRAM hanging and chan_clk branch of flow/cts.tcl,
   which release 1.0's stage keys freeze, and lp/fix.tcl reuses the ECO's session procedures.
-- `make signoff` runs the levels' detailed routes one at a time under a lock; a release from an empty build
-  folder is estimated at about five and a half hours with the fixing stage's route.
+- `make signoff SIGNOFF_LEVELS="1.0 1.1 1.2"` builds and judges the level beside the other two, with the
+  levels' detailed routes one at a time under a lock; a release from an empty build folder is estimated at
+  about five and a half hours with the fixing stage's route.
 - doc/integration.rst does not yet give release 1.2's clocking figures (insertion, `chan_clk`, port timing
   against a flat analysis), which wait for a layout that passes; the run records give the tree of each run.
 
 ### Release 1.1
 
+Release 1.1 is superseded by release 1.1.1, because it carries the correlator fault described there.
 Release 1.1 adds `LOCK_LOSSES` (0x0041), which counts the losses of lock that reset the block, so that
 firmware can tell afterwards that the neighbours lost `chan_clk` and that beats and responses were lost,
 and changes `ID` to 0x4D524302 so that firmware can tell the releases apart (Interface document, Losses of
@@ -107,7 +175,8 @@ both with the release bars, and every own check passing on both, in 39 minutes. 
 | cells added / removed / start cells resized | figures | \- | 694 / 193 / 0 (300 taps, 33 tie cells) | ECO routing and fixing steps |
 
 Closed for release 1.1: the specification and its review (doc/design_review.rst, rows L1 to L8), the RTL
-and testbench patches, the bench, coverage and mutant draw on the ECO's configuration (in CI), the ECO
+and testbench patches, the bench, coverage and mutant draw on the ECO's configuration (in the release run;
+CI ran only the bench on it until release 1.1.1), the ECO
 stage from patch to GDS, the three targets, the whole sign-off with the release bars, every own check on
 the ECO's database, its views (`make views-eco1`, checked like release 1.0's), and the review findings of
 release 1.0 (resolved SDC views, the picture's path, the route stage's hold buffers).
@@ -143,6 +212,9 @@ and FF; the SRAM power counts each macro by its Liberty and again by the specifi
 and IR drop lean high; the synthesizer's timing, power and pins rest on the project's own views.
 
 Open at release 1.0:
+- The correlator fault that release 1.1.1 mends: a non-LLR word right after a correction's strobe restarts
+  the window without the change. Release 1.0's bench does not test it (the test is in the release 1.1
+  testbench patch).
 - The clock tree is built without the tree builder's latency balancing, which crashes on the synthesizer's
   `USE CLOCK` output (tests/cts_crash); the gated branch is hung by level instead, and register skew is
   63.9 ps at SS and 53.4 ps at FF (runs/clock-tree.rst).
@@ -210,13 +282,13 @@ it at the synthesizer; OpenSTA reads such arcs with a warning, and other tools m
 
 `make finish` writes the routed design of release 1.0 to build/mrc/, and `make views-1.0` extracts it once
 per corner, each corner in a session of its own, and writes the views to build/mrc/views/ with copies of the
-netlist, the abstract and the GDS. `make eco` and `make views-eco1` write the same set for release 1.1
+netlist, the abstract and the GDS. `make eco` and `make views-eco1` write the same set for release 1.1.1
 under build/mrc_eco1/, and `make lp` and `make views-lp` the same set for release 1.2 under build/mrc_lp/.
 `make views` writes all three. doc/integration.rst tells how to use them. Releases 1.1 and 1.2
 keep every port, pin, pin position and the outline of release 1.0 (the `[frozen]` checks), so a top swaps
 the files of one release for another's.
 
-| View | Release 1.0 (make finish, make views-1.0) | Release 1.1 (make eco, make views-eco1) | Release 1.2 (make lp, make views-lp) |
+| View | Release 1.0 (make finish, make views-1.0) | Release 1.1.1 (make eco, make views-eco1) | Release 1.2 (make lp, make views-lp) |
 | --- | --- | --- | --- |
 | GDS (SRAM and synthesizer cells empty) | build/mrc/final.gds, copied to build/mrc/views/final.gds | build/mrc_eco1/final.gds, copied to build/mrc_eco1/views/final.gds | build/mrc_lp/final.gds, copied to build/mrc_lp/views/final.gds |
 | LEF abstract | build/mrc/mrc.lef, copied to build/mrc/views/mrc.lef | build/mrc_eco1/mrc.lef, copied to build/mrc_eco1/views/mrc.lef | build/mrc_lp/mrc.lef, copied to build/mrc_lp/views/mrc.lef |
@@ -230,11 +302,11 @@ the files of one release for another's.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
+The project needs the machine's `signoff` command (the sign-off), Yosys with read_slang, SymbiYosys (sby)
+with ABC's pdr engine, OpenROAD, Verilator, Icarus Verilog, KLayout and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`, GNU patch for the ECO's patched copy and flock (util-linux) for the routing lock. Only
 `SIGNOFF PASS` from `signoff run signoff/mrc.toml` (release 1.0), `signoff run signoff/mrc_eco1.toml`
-(release 1.1) and `signoff run signoff/mrc_lp.toml` (release 1.2) counts as signed off.
+(releases 1.1 and 1.1.1) and `signoff run signoff/mrc_lp.toml` (release 1.2) counts as signed off.
 
 ## Test
 
@@ -242,45 +314,52 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mrc.toml --only lock,design,bench,coverage,mutants`, the synthesizer views
-check, the flow through global placement with its constraint and floorplan checks (`make ci-flow`) and
-`signoff run --early` on the placed database. Beside these, release 1.2's flow runs from the ECO's
-synthesis through global placement with its own checks (`make lp-ci-flow`). Then CI runs `signoff run
-signoff/mrc_eco1.toml --only lock,design,bench` on the release 1.1 patched copy, `signoff run
-signoff/mrc_eco1.toml --early` on the ECO's synthesized netlist, and `signoff run signoff/mrc_lp.toml
---early` on release 1.2's placed database. Rehearsals in a clean clone with an empty HOME passed for
-commit fbbe1e9 in 43 minutes, d1ff6b2 in 34, 8fecfa3 in 32 and 7883844 in 25, each on
-a machine that was routing at the same time; their logs are not kept. Routing
-and the whole sign-off take hours and are not part of CI.
+It makes the patched copy of the delivered RTL (`make eco-sources`) and runs `signoff run
+signoff/mrc_eco1.toml --only lock,design,bench,coverage,mutants` on it, the track run at LAGS 32 and 96
+(`make bench-track-lags`), the proof of the correlator's wait (`make proof-track`), `signoff run
+signoff/mrc.toml --only lock,design,bench` on release 1.0, the synthesizer views check, release 1.0's flow
+through global placement with its constraint and floorplan checks (`make ci-flow`) and `signoff run --early`
+on the placed database. Beside these, release 1.2's flow runs from the ECO's synthesis through global
+placement with its own checks (`make lp-ci-flow`). Then CI runs `signoff run signoff/mrc_eco1.toml --early`
+on the ECO's synthesized netlist and `signoff run signoff/mrc_lp.toml --early` on release 1.2's placed
+database. Rehearsals in a clean clone with an empty HOME passed for commit fbbe1e9 in 43 minutes, d1ff6b2
+in 34, 8fecfa3 in 32, 7883844 in 25, and, with the function checks on the delivered RTL, b7bae99 in 32 and
+1e14b3f in 20, each on a machine that was routing at the same time; their logs are not kept. Routing and
+the whole sign-off take hours and are not part of CI.
 
 ## Build
 
     make place          # synthesis, floorplan, power grid and placement, checkpoints in build/mrc/
     make finish         # clock tree, routing, fill and GDS of release 1.0
-    make eco            # release 1.1: patched copy, synthesis, patch, placement, routing, fixing and
+    make eco            # release 1.1.1: patched copy, synthesis, patch, placement, routing, fixing and
                         # finish in build/mrc_eco1/ on the routed release 1.0 database
     make lp             # release 1.2: the ECO's netlist laid out again in build/mrc_lp/ with its own
                         # clock tree stage (lp/cts.tcl) and a fixing stage on the routed database
                         # (lp/fix.tcl); make lp-<stage> builds up to one stage
     make views          # views of the three releases, in build/mrc/views/, build/mrc_eco1/views/ and
                         # build/mrc_lp/views/ (make views-1.0, views-eco1, views-lp)
-    make signoff        # the above, the sign-off command on the three releases, then every own check
-                        # on each
+    make signoff        # releases 1.0 and 1.1, their views, the sign-off command on each, then every own
+                        # check on each; SIGNOFF_LEVELS="1.0 1.1 1.2" adds release 1.2
+    make bench-track-lags   # the patched testbench's track run at LAGS 32 and 96 (Verilator)
+    make proof-track        # the proof of the correlator's wait against the alignment units (sby)
     make gds-picture    # layout picture of the GDS
     make readme-picture # doc/layout.svg from the routed database
     make report-clock-tree report-hold-buffers   # clock tree and hold buffers of the routed design
     make lp-reports                              # both on release 1.2, failing on its targets
     make clock-tree-picture                      # picture of the clock tree over the floorplan
 
-`make signoff` writes the command's reports to build/signoff/mrc/, build/signoff/mrc_eco1/ and
-build/signoff/mrc_lp/ and the own checks' logs to each build folder's logs/, and fails if any of them
+`make signoff` writes the command's reports to build/signoff/mrc/ and build/signoff/mrc_eco1/ (and
+build/signoff/mrc_lp/) and the own checks' logs to each build folder's logs/, and fails if any of them
 failed. A detailed route peaks near 25 GB, so every routing step of the three levels holds one lock
 (build/.detailed_route.lock) and they run one at a time. With `make -j3`
 the views are written while the command runs. The own checks are `check-views` (the synthesizer's LEF,
 Liberty and model agree), `check-final-floorplan`, `check-keepout` (no cell, grid wire or foreign signal
-wire in the synthesizer's keep-out), `check-clock-pin` (`chan_clk` against the mean register insertion,
-SS and FF in sessions of their own), `check-cells` (SLVT share and utilization), `check-scan` (a shift
-through every chain of the final netlist) and `check-four-state`.
+wire in the synthesizer's keep-out), `check-clock-pin` (`chan_clk` at its port against the mean register
+insertion, SS and FF in sessions of their own), `check-cells` (SLVT share and utilization), `check-scan` (a shift
+through every chain of the final netlist) and `check-four-state`. check-keepout, check-floorplan and
+check-clock-pin judge the design with the specification's figures (scripts/spec_limits.tcl: 5 um keep-out,
+aspect 1.25, a start utilization of 51.9 to 52.0%, 25 ps at SS and FF) and fail on a flow setting that
+differs from them.
 
 `LAGS` is taken from the RTL's default; `make LAGS=64 BUILD_DIR=build/lags64` builds another size in a
 folder of its own. A stage reruns when the content of its inputs changes.
