@@ -153,4 +153,17 @@ the worst hold is at FF in both modes on ``u_hist_0.modify_address[0]_reg`` to t
 left survivors 10 and 18, as for release 1.0; survivor 17 of the draw on the first testbench
 (``zone_write_any`` without readers 0 and 1) is caught by the zone-write case of test=track.
 
+Release run
+-----------
+
+Run ``correlator-release``, at commit a2498ea (the rows above committed), in the same build folder:
+``make -j3 signoff THREADS=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`` found every stage and both views up
+to date and judged both levels with the release bars, then ran every own check on each::
+
+    SIGNOFF PASS mrc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+
+Both reports give ``release`` true with nothing unrun, and the figures equal those of run correlator-eco.
+
 Not checked here: the release was judged in steps on one build, not in one run from a clean clone.

@@ -41,9 +41,11 @@ only their own reader's step.
 Release 1.1.1 is signed off by run correlator-eco (runs/correlator-eco.rst, commit 1e14b3f for the layout)
 in one build folder: release 1.0 built from an empty folder, the ECO from the patched copy, and `make
 signoff` with `--record` on the ECO, which wrote its rows of runs/signoff.csv and ended in SIGNOFF PASS
-for `mrc_eco1` (29 passed) with every own check passing; release 1.0 passed beside it (29 passed). The
-release bars are judged by one `make -j3 signoff SIGNOFF_FLAGS=--release` on that build after the rows
-are committed.
+for `mrc_eco1` (29 passed) with every own check passing; release 1.0 passed beside it (29 passed). At
+commit a2498ea, which adds those rows, one `make -j3 signoff THREADS=8 SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--release` on that build found every stage and both views up to date and ended in SIGNOFF
+PASS for `mrc` (29 passed) and `mrc_eco1` (30 passed, record 17 of 17), both with `release` true and
+nothing unrun, and every own check passing on both (run correlator-release, 31 minutes).
 The first build of the ECO passed the sign-off but left the correlator's new register outside the scan
 chains, which check-final-floorplan failed, and the second linked it into a chain that was already one flop
 longer than others; the ECO now links a new plain flop into one of the shortest chains, and the figures
