@@ -195,7 +195,7 @@ P8    serious  Padding early subtrees to the latest raised the  Open: an inserti
                mean insertion from 394 to 556 ps at SS, about   branches. The integration document gives the  report-clock-tree
                16 ps more OCV pessimism on far register pairs.  level's insertion.
 P9    serious  Tie cells, repair buffers and Vt are in the      The tree stage recovers them (lp/recover.tcl, signoff power, signoff
-               issue but not in the plan or the level.          from run lp-second on), and the fixing step   electrical
+               request but not in the plan or the level.        from run lp-second on), and the fixing step   electrical
                                                                 repairs the slews that it left on routed
                                                                 wires.
 P10   minor    Skew and hold buffer targets have no failing     The two reports fail on a given target, and   make lp-reports
