@@ -106,7 +106,9 @@ Address     Name                 Access Reset        Fields
                                                      1.0)
 0x0001      ``CONTROL``          RW     0            [0] armed, [1] tracking enable, [2] engine enable,
                                                      [3] automatic weights
-0x0002      ``STATUS``           RO     \-           [0] lock (synchronized), [1] armed, [2] engine busy,
+0x0002      ``STATUS``           RO     \-           [0] lock (synchronized), [1] armed (changes at edge 2
+                                                     of an arming or disarming write's beat, one edge
+                                                     after ``CONTROL[0]``), [2] engine busy,
                                                      [3] active bank, [4] swap pending (set from edge 2 of
                                                      the ``SWAP`` write's beat until the swap takes
                                                      effect, so a swap requested with the engine idle

@@ -17,17 +17,13 @@ doc/design_review.rst and, for chip integration, doc/integration.rst.
 
 ### Release 1.1.1 (production)
 
-Release 1.1.1 mends a fault of the correlator's tracking that releases 1.0 and 1.1 carry. The correlator
-ended its wait after a correction at the first non-LLR word after the strobe, while the alignment units
-apply the correction only from the second cycle after it. A non-LLR word in the cycle right after the
-strobe therefore restarted the window without the change, which was applied later in the middle of the
-new window: that window mixed signs from before and after the change, and could correct the reader a
-second time by the same lag. The correlator now waits for exactly the word at which the alignment units
-apply the change, and a zone offset write of any reader, which restarts the windows, also drops a
-correction that waits (Specification, Tracking). The mend is part of the release 1.1 RTL patch
-(eco/rtl.patch) and is built as the same ECO on the routed database of release 1.0 (level `mrc_eco1`,
-doc/eco.rst), so the ports, pins, outline, views and `LOCK_LOSSES` of release 1.1 are unchanged. `ID`
-stays 0x4D524302, so firmware cannot tell release 1.1.1 from release 1.1.
+Release 1.1.1 mends a fault of the correlator's tracking that releases 1.0 and 1.1 carry. The correlator now
+ends its wait after a correction at exactly the word at which the alignment units apply it, and a zone
+offset write of any reader, which restarts the windows, also drops a correction that waits (Specification,
+Tracking). The mend is part of the release 1.1 RTL patch (eco/rtl.patch) and is built as the same ECO on the
+routed database of release 1.0 (level `mrc_eco1`, doc/eco.rst), so the ports, pins, outline, views and
+`LOCK_LOSSES` of release 1.1 are unchanged. `ID` stays 0x4D524302, so firmware cannot tell release 1.1.1
+from release 1.1.
 
 The bench's track run covers the fault: the idle beat at word w + LAGS + LEAD + 3 to + 6 after a window,
 in two sets of zone offsets, and zone offset writes while corrections wait, with the reference model
@@ -46,10 +42,6 @@ commit a2498ea, which adds those rows, one `make -j3 signoff THREADS=8 SIGNOFF_C
 SIGNOFF_FLAGS=--release` on that build found every stage and both views up to date and ended in SIGNOFF
 PASS for `mrc` (29 passed) and `mrc_eco1` (30 passed, record 17 of 17), both with `release` true and
 nothing unrun, and every own check passing on both (run correlator-release, 31 minutes).
-The first build of the ECO passed the sign-off but left the correlator's new register outside the scan
-chains, which check-final-floorplan failed, and the second linked it into a chain that was already one flop
-longer than others; the ECO now links a new plain flop into one of the shortest chains, and the figures
-below are those of the third build.
 
 | Target (release 1.1.1) | Goal | Release 1.1 | Release 1.1.1 (run correlator-eco) | Check |
 | --- | --- | --- | --- | --- |
