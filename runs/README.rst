@@ -26,6 +26,7 @@ release-1.1         09a311a  sign-off     +16.0    0        +8.1      \-        
 correlator-first    e507c0b  sign-off     +17.5    0        +7.8      \-        0     \-         \-
 correlator-leaf     f739859  ECO route    +16.5    0        +8.4      \-        0     \-         \-
 correlator-eco      1e14b3f  sign-off     +17.2    0        +7.9      \-        0     \-         \-
+release-1.1.1       ac65739  sign-off     +17.2    0        +7.9      \-        0     \-         \-
 lp-first            fbbe1e9  sign-off     +18.7    0        -8.4      0         0     \-         46,982
 lp-second           d1ff6b2  sign-off     -7.6     -11.9    +0.3      0         \-    \-         46,403
 lp-second-fix       11365d0  sign-off     +14.7    0        +4.0      \-        \-    \-         46,523
@@ -34,9 +35,9 @@ lp-third            8fecfa3  sign-off     -46.1    -46.1    +4.8      0         
 
 The ECO rows give the flow session's figures after routing (both modes at once, hold not the sign-off's)
 except eco-tap, whose figures are the sign-off command's on a layout with the patch nets unrouted, and
-eco-matched, release-1.1, correlator-first and correlator-eco, whose figures are the sign-off command's
+eco-matched, release-1.1, correlator-first, correlator-eco and release-1.1.1, whose figures are the sign-off command's
 (eco-matched failed electrical on a rerouted constant net; release-1.1 passed every check with the release
-bars; correlator-first passed the command and failed check-final-floorplan on a flop outside the scan
+bars, as did release-1.1.1; correlator-first passed the command and failed check-final-floorplan on a flop outside the scan
 chains; correlator-leaf, stopped before its sign-off, failed the same check on unbalanced chains). The lp rows are the sign-off
 command's figures on release 1.2's layouts, whose cells are its placed_cells figure. Area is
 all instance area (cells, taps and macros). Cells count every instance, with 7,135, 7,151 and
@@ -71,6 +72,12 @@ Records:
   a rerouted constant net that the sign-off found.
 - release-1.1.rst: the ECO built in the release clone, its record run, and the release run that signed
   off both levels with the release bars.
+- correlator-eco.rst: the correlator repair built as an ECO on release 1.0 (levels and builds
+  correlator-first and correlator-leaf, which failed check-final-floorplan, and the third build that passed
+  the sign-off with its record run and every own check).
+- release-1.1.1.rst: one release run of release 1.0 and release 1.1.1 from a clean clone with an empty build
+  folder, which signed off both levels with the release bars and repeated correlator-eco's layout byte for
+  byte.
 - lp-tree.rst: release 1.2's tree trials on one placed database (clustering, latency balancing with the
   crash worked round, the delay trim) and its four tree stages (scan order, slew fixes, power recovery).
 - lp-first.rst: the first routed release 1.2 layout, which met both power targets and failed hold, clock

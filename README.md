@@ -34,16 +34,15 @@ step reaches a delay and that no step is held outside the wait, for any reset, z
 threshold (tests/track_handshake); it fails on the unmended correlator and on alignment units that drop
 only their own reader's step.
 
-Release 1.1.1 is signed off by run correlator-eco (runs/correlator-eco.rst, commit 1e14b3f for the layout)
-in one build folder: release 1.0 built from an empty folder, the ECO from the patched copy, and `make
-signoff` with `--record` on the ECO, which wrote its rows of runs/signoff.csv and ended in SIGNOFF PASS
-for `mrc_eco1` (29 passed) with every own check passing; release 1.0 passed beside it (29 passed). At
-commit a2498ea, which adds those rows, one `make -j3 signoff THREADS=8 SIGNOFF_CORES=7
-SIGNOFF_FLAGS=--release` on that build found every stage and both views up to date and ended in SIGNOFF
-PASS for `mrc` (29 passed) and `mrc_eco1` (30 passed, record 17 of 17), both with `release` true and
-nothing unrun, and every own check passing on both (run correlator-release, 31 minutes).
+Release 1.1.1 is signed off by run release-1.1.1 (runs/release-1.1.1.rst): one `make -j3 signoff THREADS=8
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` in a clean clone of commit ac65739 beside the locked limits, from
+an empty build folder, which built release 1.0, the ECO and the views of both and ended in SIGNOFF PASS for
+`mrc` (29 passed) and `mrc_eco1` (30 passed, record 17 of 17), both with `release` true and nothing unrun,
+and every own check passing on both, in 114 minutes. Its netlists and DEFs are byte for byte those of run
+correlator-eco (runs/correlator-eco.rst, layout at commit 1e14b3f), whose `--record` run wrote the
+`mrc_eco1` rows of runs/signoff.csv; the figures below are the same in both runs.
 
-| Target (release 1.1.1) | Goal | Release 1.1 | Release 1.1.1 (run correlator-eco) | Check |
+| Target (release 1.1.1) | Goal | Release 1.1 | Release 1.1.1 (runs correlator-eco and release-1.1.1) | Check |
 | --- | --- | --- | --- | --- |
 | start cells moved | 0 | 0 | 0 | signoff goals, frozen |
 | setup WNS at SS | at least +10 ps | +16.0 ps | +17.2 ps (u_calib.active_bank_reg to u_calib.agree_0[14]_reg, a path of release 1.0) | signoff goals |
@@ -65,7 +64,6 @@ Open for release 1.1.1:
   nothing of the counts.
 - 449 of the 1,113 added cells are tap buffers, and each detailed route of the ECO works over the whole
   block (about 20 to 28 minutes).
-- The release was judged in steps on one build, not from a clean clone in one run.
 
 ### Release 1.2 (in progress)
 
@@ -199,7 +197,9 @@ third-pass, which runs closure and release-1.0 rebuilt byte for byte (the same D
 commits change no stage input of release 1.0. Run release-1.1-attempt (commit 0e52aeb, a clone that built
 release 1.0 from an empty folder at commit 40b9640) signed it off again with the release bars beside the
 ECO: SIGNOFF PASS, 29 passed, the same figures, every own check passing (runs/release-1.1-attempt.rst), and
-run release-1.1 (commit 09a311a) did so once more beside the signed-off release 1.1 (runs/release-1.1.rst).
+run release-1.1 (commit 09a311a) did so once more beside the signed-off release 1.1 (runs/release-1.1.rst),
+as did run release-1.1.1 (commit ac65739, from an empty build folder) beside release 1.1.1
+(runs/release-1.1.1.rst).
 
 Estimated, not measured: every SRAM timing arc rests on the kit's typical-only Liberty derated by 10% at SS
 and FF; the SRAM power counts each macro by its Liberty and again by the specification's figure, so power
