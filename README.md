@@ -318,7 +318,7 @@ placement with its own checks (`make lp-ci-flow`). Then CI runs `signoff run sig
 on the ECO's synthesized netlist and `signoff run signoff/mrc_lp.toml --early` on release 1.2's placed
 database. Rehearsals in a clean clone with an empty HOME passed for commit fbbe1e9 in 43 minutes, d1ff6b2
 in 34, 8fecfa3 in 32, 7883844 in 25, and, with the function checks on the delivered RTL, b7bae99 in 32 and
-1e14b3f in 20, each on a machine that was routing at the same time, and ba4f51c in 19 on an idle one;
+1e14b3f in 20, each on a machine that was routing at the same time, and ba4f51c in 19 and e4c9d4d in 14 on an idle one;
 their logs are not kept. Routing and
 the whole sign-off take hours and are not part of CI.
 
